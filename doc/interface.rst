@@ -1,0 +1,531 @@
+Interface
+=========
+
+link_tx is the transmit side of one port of a 64-port scale-up switch. It
+takes 64-byte words from the crossbar on CK_FAB, queues them per virtual
+channel (VC), and sends them to the PHY as 256-byte flits on CK_TX, one
+512-bit word per CK_TX cycle. This page gives everything that can be seen at
+the ports and registers. The parameter ``NUM_VC`` is 8 in the delivered
+design. Every rule below holds for any ``NUM_VC`` from 4 to 16.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``ck_fab``
+     - in
+     - 1
+     -
+     - fabric clock, 1.0 GHz
+   * - ``ck_txf``
+     - in
+     - 1
+     -
+     - PHY word clock, full rate, 1.0625 GHz
+   * - ``ck_txh``
+     - in
+     - 1
+     -
+     - PHY word clock, half rate, 531.25 MHz
+   * - ``ck_scan``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``rst_tx_n``
+     - in
+     - 1
+     - async
+     - transmit reset, active low
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode: all clocks come from ``ck_scan``, reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - CK_SCAN
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - ``NUM_SCAN``
+     - CK_SCAN
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - ``NUM_SCAN``
+     - CK_SCAN
+     - scan chain outputs (0 in the RTL, driven once chains are stitched)
+   * - ``fab_in_valid``
+     - in
+     - 1
+     - CK_FAB
+     - fabric word valid
+   * - ``fab_in_vc``
+     - in
+     - 4
+     - CK_FAB
+     - VC tag of a data word
+   * - ``fab_in_cfg``
+     - in
+     - 1
+     - CK_FAB
+     - the word is a configuration request, not data
+   * - ``fab_in_data``
+     - in
+     - 512
+     - CK_FAB
+     - word; byte ``i`` on bits ``8i+7:8i``
+   * - ``fab_in_ready``
+     - out
+     - ``NUM_VC``
+     - CK_FAB
+     - bit ``v``: a data word for VC ``v`` is taken
+   * - ``fab_in_cfg_ready``
+     - out
+     - 1
+     - CK_FAB
+     - a configuration request is taken
+   * - ``cfg_rsp_valid``
+     - out
+     - 1
+     - CK_FAB
+     - read response valid, one cycle per response
+   * - ``cfg_rsp_data``
+     - out
+     - 32
+     - CK_FAB
+     - read response data
+   * - ``st_valid``
+     - in
+     - 1
+     - CK_FAB
+     - status word valid (no ready)
+   * - ``st_data``
+     - in
+     - 64
+     - CK_FAB
+     - status word from the paired receiver
+   * - ``tx_valid``
+     - out
+     - 1
+     - CK_TX
+     - a flit word is on ``tx_data``
+   * - ``tx_data``
+     - out
+     - 512
+     - CK_TX
+     - flit word; byte ``i`` of the word on bits ``8i+7:8i``
+
+``NUM_SCAN`` is the number of scan chains (16). Every output is driven
+straight from a flip-flop. ``fab_in_ready``, ``fab_in_cfg_ready``,
+``cfg_rsp_valid`` and ``tx_valid`` are the handshake outputs.
+
+Fabric stream
+-------------
+
+A transfer happens on a rising edge of ``ck_fab`` at which ``fab_in_valid``
+is high and the ready of the word's class is high:
+
+* data word (``fab_in_cfg`` low, ``fab_in_vc`` below ``NUM_VC``):
+  ``fab_in_ready[fab_in_vc]``;
+* configuration request (``fab_in_cfg`` high, ``fab_in_vc`` ignored):
+  ``fab_in_cfg_ready``;
+* data word whose tag is ``NUM_VC`` or more: taken at every edge at which
+  ``fab_in_valid`` is high and the fabric link is out of reset (``fab_in_ready``
+  could be high for some VC, that is, the CK_FAB link reset of the Resets
+  section is released). The word is dropped and counted in ``DROPPED_WORDS``.
+
+The sender may hold ``fab_in_valid`` high and change nothing until the
+transfer happens, or may withdraw the word. The ready outputs do not depend
+on ``fab_in_valid`` in the same cycle. ``fab_in_ready[v]`` is high exactly
+when the partition of VC ``v`` has a free row, counted with the transfer of
+the same edge, so a VC can take one word every cycle. A VC's partition holds
+``DEPTH`` words, where ``DEPTH`` is 128 divided by ``NUM_VC`` and rounded up
+to a power of two (16 for 8 VCs). Words of one VC leave in the order in which
+they were taken. Words of different VCs may leave in any order.
+
+Configuration
+-------------
+
+A configuration request is one word on the fabric stream with
+``fab_in_cfg`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``fab_in_data``
+     - Field
+   * - 0
+     - 1 write, 0 read
+   * - 15:8
+     - register address (word address)
+   * - 63:32
+     - write data
+   * - all others
+     - ignored
+
+A read is answered by one cycle of ``cfg_rsp_valid`` with the register's
+value on ``cfg_rsp_data``, 2 to 4 CK_FAB cycles after the request is taken.
+``cfg_rsp_data`` is 0 when ``cfg_rsp_valid`` is low. A write has no
+response. After a read is taken, ``fab_in_cfg_ready`` stays low until its
+response has been given, so at most one read is outstanding and responses come
+in request order. A write takes effect in CK_FAB at the edge after it is taken;
+a read taken at the next edge returns the new value. A read of an address that
+is not listed returns 0, and a write to it or to a read-only register changes
+nothing.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``0x4C540000 + NUM_VC``
+     - identification
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0: ``rate_half``, 0 selects CK_TXF (FULL), 1 selects CK_TXH (HALF)
+   * - 0x02
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - 1024
+     - bits 15:0: replay timer in CK_TX cycles (16 to 65535; values below 16 act as 16)
+   * - 0x03
+     - ``REPLAY_LIMIT``
+     - RW
+     - 8
+     - bits 3:0: replays without ack progress before the link goes down (0 acts as 1)
+   * - 0x04
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 ``link_down``, bit 1 ``rate_half_active``, bit 2 ``switching``, bit 3 ``replaying``
+   * - 0x10 + v
+     - ``CREDIT_LIMIT[v]``
+     - RW
+     - 2048
+     - bits 11:0: the partner's buffer for VC ``v``, in 16-byte slots; v below ``NUM_VC``
+   * - 0x20
+     - ``DROPPED_WORDS``
+     - RO
+     - 0
+     - bits 15:0: data words dropped for an illegal tag
+   * - 0x21
+     - ``ACK_ERRORS``
+     - RO
+     - 0
+     - bits 15:0: acks beyond the last flit numbered
+   * - 0x22
+     - ``NAK_ERRORS``
+     - RO
+     - 0
+     - bits 15:0: NAKs naming a flit that is not unacknowledged
+   * - 0x23
+     - ``NAK_REPLAYS``
+     - RO
+     - 0
+     - bits 15:0: replays started or restarted by a NAK
+   * - 0x24
+     - ``TIMER_REPLAYS``
+     - RO
+     - 0
+     - bits 15:0: replays started by the replay timer
+   * - 0x25
+     - ``DATA_FLITS``
+     - RO
+     - 0
+     - bits 15:0: data flits numbered
+   * - 0x26
+     - ``CREDIT_ERRORS``
+     - RO
+     - 0
+     - bits 15:0: credit returns that would raise a VC's credit above its limit
+
+Counters wrap at 16 bits. ``DROPPED_WORDS``, ``ACK_ERRORS`` and
+``NAK_ERRORS`` count in CK_FAB and are cleared by the CK_FAB register reset.
+``NAK_REPLAYS``, ``TIMER_REPLAYS``, ``DATA_FLITS`` and ``CREDIT_ERRORS`` count
+in CK_TX, are cleared by the link reset, and are seen by a read within 40 CK_FAB cycles
+of the event. ``STATUS`` bits come from CK_TX with the same delay.
+
+Status input
+------------
+
+The paired receiver sends one 64-bit word on a cycle with ``st_valid`` high.
+There is no back-pressure: a word may come on every CK_FAB cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``st_data``
+     - Field
+   * - 11:0
+     - ``ack``: cumulative ack, sequence number of the newest flit acknowledged
+   * - 19:12
+     - ``nak_count``: count of NAKs issued, modulo 256
+   * - 31:20
+     - ``nak_seq``: the flit named by the newest NAK
+   * - 35:32
+     - ``credit_vc``
+   * - 51:36
+     - ``credit_count``: cumulative count of 16-byte slots freed for ``credit_vc``, modulo 65536
+   * - 52
+     - ``credit_valid``
+   * - 61:53
+     - reserved, ignored
+   * - 63:62
+     - ``kind``: 0 returns for this transmitter, 1 values for this transmitter's headers, 2 and 3 ignored
+
+A word of kind 0 carries what the partner's receiver says about our flits and
+VCs. A word of kind 1 carries what our own receiver wants the partner to learn
+(the reverse link's ack, NAK and freed slots), which we copy into our headers.
+
+Every cumulative field is taken only when it advances. A value ``new`` advances
+over the stored ``old`` when ``(new - old)`` modulo the field's range lies in
+1 to half the range minus 1. Otherwise it is ignored, so a repeated or older
+value changes nothing. In one word the ack is applied before the NAK.
+
+Kind 0, ack. Let ``last_ack`` be the newest ack applied (4095 after a link
+reset) and ``outstanding`` the number of flits numbered and not yet
+acknowledged. ``d = (ack - last_ack) mod 4096``:
+
+* ``d = 0``: nothing;
+* ``1 <= d <= outstanding``: flits ``last_ack+1`` to ``ack`` are freed;
+* ``outstanding < d < 2048``: dropped and counted in ``ACK_ERRORS``;
+* ``d >= 2048``: an old value, ignored.
+
+Kind 0, NAK. When ``nak_count`` advances, the NAK names flit ``nak_seq``.
+If ``nak_seq`` is unacknowledged and numbered, transmission rewinds to it
+(Replay). Otherwise it is dropped and counted in ``NAK_ERRORS``.
+
+Kind 0, credit. When ``credit_valid`` is set, ``credit_vc`` is below
+``NUM_VC`` and ``credit_count`` advances by ``d``, VC ``credit_vc`` gains
+``d`` slots of credit. Credit above the VC's limit is not kept: the credit is
+set to the limit and the event counted in ``CREDIT_ERRORS``.
+
+Kind 1. The ack, the NAK (count and flit) and each VC's freed-slot count are
+stored when they advance, and the stored values go into every header built
+afterwards.
+
+Flit format
+-----------
+
+A flit is 256 bytes, sent as four words in byte order: word ``w`` holds bytes
+``64w`` to ``64w+63``, byte ``64w+i`` on ``tx_data[8i+7:8i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 15
+     - header
+   * - 16 to 239
+     - 14 payload slots of 16 bytes; slot ``s`` at ``16+16s``
+   * - 240 to 247
+     - CRC-64, least significant byte first
+   * - 248 to 253
+     - FEC check bytes
+   * - 254, 255
+     - reserved, 0
+
+Payload is placed in seven units of 32 bytes: unit ``u`` is slots ``2u`` and
+``2u+1`` (bytes ``16+32u`` to ``47+32u``). Each fabric word takes two units
+that follow each other in the unit stream: its bytes 0 to 31 in the first, 32
+to 63 in the second. The unit stream is the units of all data flits in
+sequence order, so a word can start in unit 6 of one flit and end in unit 0 of
+the next data flit. Units not used are 0 and marked not valid. A receiver
+rebuilds words by pairing the valid units in stream order.
+
+Header
+^^^^^^
+
+Header bit ``k`` is bit ``k mod 8`` of byte ``k div 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - ``data``: 1 data flit, 0 idle flit
+   * - 12:1
+     - ``seq``: a data flit's sequence number; in an idle flit, the next number to be given
+   * - 24:13
+     - ``ack``: reverse link's cumulative ack (kind 1 status)
+   * - 32:25
+     - ``nak_count``: reverse link's NAK count
+   * - 44:33
+     - ``nak_seq``: reverse link's NAKed flit
+   * - 48:45
+     - ``credit0_vc``
+   * - 64:49
+     - ``credit0_count``: freed slots of ``credit0_vc``, modulo 65536
+   * - 68:65
+     - ``credit1_vc``
+   * - 84:69
+     - ``credit1_count``
+   * - 85 + 5u
+     - unit ``u`` valid, for ``u`` from 0 to 6
+   * - 89+5u : 86+5u
+     - unit ``u`` VC
+   * - 127:120
+     - reserved, 0
+
+The credit entries rotate through every VC, whether its count changed or not:
+the ``h``-th header built after a link reset (counting from 0, data and idle)
+carries VCs ``(2h) mod NUM_VC`` and ``(2h+1) mod NUM_VC``. A freed-slot count
+is therefore repeated at least every ``NUM_VC/2`` flits, and a count carried by
+a lost idle flit is sent again.
+
+A data flit has at least one valid unit and takes the next sequence number,
+starting from 0 after a link reset and counting modulo 4096. An idle flit has
+no valid unit, takes no number and is not stored for replay.
+
+CRC-64
+^^^^^^
+
+The CRC covers bytes 0 to 239 in byte order. It is CRC-64/XZ: polynomial
+``0x42F0E1EBA9EA3693``, reflected input and output, initial value and final
+XOR all ones (check value ``0x995DC9BBDF1939FA`` for the ASCII string
+``123456789``). The 64-bit result is stored least significant byte first in
+bytes 240 to 247.
+
+FEC
+^^^
+
+Bytes 0 to 253 form three interleaved codewords: byte ``b`` belongs to code
+``b mod 3`` at position ``k = b div 3``. Code 0 has positions 0 to 84 (bytes
+0, 3, ... 252), code 1 positions 0 to 84 (bytes 1 to 253) and code 2
+positions 0 to 83 (bytes 2 to 251). The two check bytes of each code are its
+last two positions (code 0: bytes 249 and 252, code 1: 250 and 253, code 2:
+248 and 251). Symbols are in GF(2^8) with the polynomial
+``x^8 + x^4 + x^3 + x^2 + 1`` (``0x11D``) and ``alpha = 0x02``. The check
+bytes are chosen so that every codeword ``v`` satisfies
+
+* ``sum over k of v[k] = 0``, and
+* ``sum over k of v[k] * alpha^k = 0``.
+
+Any two columns of this check matrix are independent, so each code corrects one
+wrong byte. The CRC bytes are covered by the FEC. The reserved bytes 254 and
+255 are not.
+
+Transmission
+------------
+
+``tx_valid`` is high for every word of every flit, data or idle. It rises on
+word 0 of a flit, and words then follow in groups of four on consecutive
+CK_TX cycles. It falls only during a link reset, a rate switch, and never in
+the middle of a flit. Once out of reset and with no switch, a flit leaves every
+four CK_TX cycles.
+
+Credits. Each VC has a credit counter in slots, loaded with its
+``CREDIT_LIMIT`` by a link reset. A word costs 4 slots, taken when it is
+granted. A VC is served only when it has at least 4 slots of credit and a word
+queued. Among the VCs that can be served, words are granted round robin, one
+word per CK_TX cycle at most. A write of ``CREDIT_LIMIT[v]`` adds the
+difference between the new and the old limit to VC ``v``'s credit, which may
+then stay below 4 (or below zero) until returns restore it. Returns and limit
+changes reach the arbiter within 40 CK_FAB cycles.
+
+Window. At most 128 data flits are numbered and unacknowledged. While 128 are
+outstanding, only idle flits are sent. The partner must return the ack of a
+flit within 125 flit times of its first word leaving the north pins, counted to
+the status word at the west pins, for full-rate data to flow without idle
+flits.
+
+Replay. A NAK, or the replay timer, starts a replay. The flit in progress at
+the pins is finished. The stored flits from the named flit (for the timer, the
+oldest unacknowledged flit) to the newest flit that has left the pins are then
+sent again exactly as first sent, header included, and take no new credit.
+New flits follow, in sequence order, once the replay reaches that newest flit.
+The first replayed word leaves the north pins at most 10 CK_TX cycles after
+the NAK word is taken at the west pins, plus the rest of the flit in progress.
+
+* During a replay from flit ``s``, a NAK naming a flit that has already been
+  sent again in this replay restarts the replay at that flit. A NAK naming a
+  flit not yet sent again is a late copy and changes nothing.
+* An ack during a replay frees flits as usual. Freed flits still in the replay's
+  range are sent anyway.
+* The replay timer runs while any flit is unacknowledged, restarts from zero at
+  every ack that advances and at the start of every replay, and starts a replay
+  of the oldest unacknowledged flit when it reaches ``REPLAY_TIMEOUT``.
+* After ``REPLAY_LIMIT`` replays in a row with no ack advance between them,
+  ``link_down`` is set: no more data flits are numbered, idle flits carry on,
+  and only a link reset clears it. This bounds the age of a replayed header well
+  inside half the range of every cumulative field.
+
+Rate switch. Writing ``CONTROL.rate_half`` with a value different from the
+rate in use starts a switch. The flit in progress finishes, ``tx_valid`` falls,
+the clock mux changes over without any pulse shorter than half a CK_TXF
+period, and ``tx_valid`` rises on the next flit. The switch completes, with
+``tx_valid`` high again, within 64 CK_TXH cycles of the write being taken. No
+flit is lost, repeated or reordered by a switch. A write during a switch is
+held, and acted on when the switch completes. A write equal to the rate in use
+(or to the rate being switched to) starts nothing.
+
+Resets
+------
+
+``rst_fab_n`` and ``rst_tx_n`` may fall at any time, asynchronously. Each
+resets the link: the queues are emptied, the credits reload from the limits,
+sequence numbers restart at 0, the replay buffer is emptied and the stored
+status values return to their reset values (acks 4095, NAK counts 0, slot
+counts 0). Only ``rst_fab_n`` returns the registers and the CK_FAB counters to
+their reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - At the ports
+   * - ``rst_fab_n`` falls
+     - ``fab_in_ready``, ``fab_in_cfg_ready`` and ``cfg_rsp_valid`` fall at once;
+       ``tx_valid`` falls within 3 CK_TX cycles if CK_TX runs
+   * - ``rst_tx_n`` falls
+     - ``tx_valid`` falls at once; ``fab_in_ready`` falls within 3 CK_FAB cycles;
+       configuration reads and writes carry on
+   * - both pins high again
+     - the CK_TX side leaves reset first; ``fab_in_ready`` rises only once the CK_FAB
+       side has seen the CK_TX side out of reset, so with the PHY clock stopped it
+       stays low
+   * - first cycle with a ready high
+     - the transfer is taken as usual
+
+An output clears at once only for the reset of its own side, which the logic
+on the other side of that port shares. The other pin reaches a side through a
+synchronizer and clears that side's outputs on a clock edge. Words taken
+before ``fab_in_ready`` falls are discarded by the link reset. Status words
+are ignored while the CK_FAB link reset is asserted. The partner link must be
+restarted with either reset.
+
+Scan
+----
+
+With ``scan_mode`` high, every flip-flop clock comes from ``ck_scan``, the
+reset synchronizers pass the pins straight through, and both PHY clock enables
+are held low. ``scan_en`` selects shift. The chains and their lengths are
+listed in the plan.
