@@ -154,8 +154,8 @@ transfer happens, or may withdraw the word. The ready outputs do not depend
 on ``fab_in_valid`` in the same cycle. ``fab_in_ready[v]`` is high exactly
 when the partition of VC ``v`` has a free row, counted with the transfer of
 the same edge, so a VC can take one word every cycle. A VC's partition holds
-``DEPTH`` words, where ``DEPTH`` is 128 divided by ``NUM_VC`` and rounded up
-to a power of two (16 for 8 VCs). Words of one VC leave in the order in which
+``DEPTH`` words, where ``DEPTH`` is the largest power of two not above 128
+divided by ``NUM_VC`` (32 for 4 VCs, 16 for 5 to 8, 8 for 9 to 16). Words of one VC leave in the order in which
 they were taken. Words of different VCs may leave in any order.
 
 Configuration
@@ -217,7 +217,7 @@ Registers
    * - 0x03
      - ``REPLAY_LIMIT``
      - RW
-     - 8
+     - 6
      - bits 3:0: replays without ack progress before the link goes down (0 acts as 1)
    * - 0x04
      - ``STATUS``
@@ -438,8 +438,8 @@ Transmission
 
 ``tx_valid`` is high for every word of every flit, data or idle. It rises on
 word 0 of a flit, and words then follow in groups of four on consecutive
-CK_TX cycles. It falls only during a link reset, a rate switch, and never in
-the middle of a flit. Once out of reset and with no switch, a flit leaves every
+CK_TX cycles. Outside a link reset it falls only for a rate switch, and then
+only between flits. Once out of reset and with no switch, a flit leaves every
 four CK_TX cycles.
 
 Credits. Each VC has a credit counter in slots, loaded with its
@@ -474,9 +474,14 @@ the NAK word is taken at the west pins, plus the rest of the flit in progress.
   every ack that advances and at the start of every replay, and starts a replay
   of the oldest unacknowledged flit when it reaches ``REPLAY_TIMEOUT``.
 * After ``REPLAY_LIMIT`` replays in a row with no ack advance between them,
-  ``link_down`` is set: no more data flits are numbered, idle flits carry on,
-  and only a link reset clears it. This bounds the age of a replayed header well
-  inside half the range of every cumulative field.
+  ``link_down`` is set. No more data flits are numbered and no replay starts,
+  idle flits carry on, and only a link reset clears it.
+* ``(REPLAY_LIMIT + 1) * REPLAY_TIMEOUT`` must stay below 8,192 CK_TX cycles
+  and ``REPLAY_TIMEOUT`` above 512 cycles (the 128-flit round trip). A replayed
+  header is then never older than 2,048 flit times, which is inside half the
+  range of the 12-bit ack and of the 16-bit slot counts (14 slots a flit). The
+  reset values give 7,168 cycles. Both directions of the link are taken to run
+  at the same rate.
 
 Rate switch. Writing ``CONTROL.rate_half`` with a value different from the
 rate in use starts a switch. The flit in progress finishes, ``tx_valid`` falls,
