@@ -466,15 +466,20 @@ The first replayed word leaves the north pins at most 10 CK_TX cycles after
 the NAK word is taken at the west pins, plus the rest of the flit in progress.
 
 * During a replay from flit ``s``, a NAK naming a flit that has already been
-  sent again in this replay restarts the replay at that flit. A NAK naming a
-  flit not yet sent again is a late copy and changes nothing.
+  sent again in this replay (all four of its words read from the replay
+  buffer since the replay last started) restarts the replay at that flit. A
+  NAK naming a flit not yet sent again, or older than ``s``, is a late copy
+  and changes nothing.
+* Outside a replay, a NAK naming a flit that is numbered but has not yet left
+  the pins changes nothing and is not counted.
 * An ack during a replay frees flits as usual. Freed flits still in the replay's
   range are sent anyway.
 * The replay timer runs while any flit is unacknowledged, restarts from zero at
   every ack that advances and at the start of every replay, and starts a replay
-  of the oldest unacknowledged flit when it reaches ``REPLAY_TIMEOUT``.
-* After ``REPLAY_LIMIT`` replays in a row with no ack advance between them,
-  ``link_down`` is set. No more data flits are numbered and no replay starts,
+  of the oldest unacknowledged flit when it reaches ``REPLAY_TIMEOUT``, also
+  during a replay.
+* When the ``REPLAY_LIMIT``-th replay in a row with no ack advance between
+  them starts, ``link_down`` is set. That replay runs to its end. No more data flits are numbered and no replay starts,
   idle flits carry on, and only a link reset clears it.
 * ``(REPLAY_LIMIT + 1) * REPLAY_TIMEOUT`` must stay below 8,192 CK_TX cycles
   and ``REPLAY_TIMEOUT`` above 512 cycles (the 128-flit round trip). A replayed

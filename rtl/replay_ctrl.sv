@@ -1,0 +1,298 @@
+module replay_ctrl (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [11:0] ack_seq,
+  input  logic        nak_valid,
+  input  logic [11:0] nak_seq,
+  input  logic [15:0] replay_timeout,
+  input  logic [3:0]  replay_limit,
+  input  logic        tx_hold,
+  input  logic [11:0] tx_next_seq,
+
+  input  logic        crc_valid,
+  input  logic [1:0]  crc_index,
+  input  logic        crc_data,
+  input  logic [11:0] crc_seq,
+  input  logic        out_valid,
+  input  logic [1:0]  out_index,
+
+  output logic        frame_advance,
+  output logic        frame_advance_next,
+  output logic        frame_load,
+
+  output logic        write_request,
+  output logic [6:0]  write_seq,
+  output logic [1:0]  write_index,
+
+  output logic        read_request,
+  output logic [6:0]  read_seq,
+  output logic [1:0]  read_index,
+
+  output logic        hold_quiet,
+  output logic        link_down,
+  output logic        replaying,
+  output logic [15:0] cnt_nak_replays,
+  output logic [15:0] cnt_timer_replays
+);
+
+  // words entering the output register, and the newest flit sent
+  logic        flit_leaving;
+  logic [11:0] newest_sent;
+  logic [11:0] newest_next;
+  logic        boundary_next;
+
+  assign frame_load = frame_advance && crc_valid;
+  assign flit_leaving = frame_load && crc_data && crc_index == 2'd3;
+  assign newest_next = flit_leaving ? crc_seq : newest_sent;
+  assign boundary_next = frame_advance ? (!crc_valid || crc_index == 2'd3) : (!out_valid || out_index == 2'd3);
+
+  assign write_request = frame_load && crc_data;
+  assign write_seq = crc_seq[6:0];
+  assign write_index = crc_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      newest_sent <= 12'hFFF;
+    end else begin
+      newest_sent <= newest_next;
+    end
+  end
+
+  // acks
+  logic [11:0] ack_previous;
+  logic        ack_advanced;
+  logic [11:0] sent_span;
+  logic [11:0] sent_count;
+  logic        unacked_any;
+  logic [11:0] oldest_unacked;
+
+  // the NAK range check uses the ack and the sent count of the previous cycle as a pair, to keep
+  // the subtractions off the NAK path. a NAK for a flit acked in that cycle then replays a freed
+  // flit, which is harmless because its row is not rewritten before the replay ends.
+  assign ack_advanced = ack_seq != ack_previous;
+  assign oldest_unacked = ack_seq + 12'd1;
+  assign sent_span = newest_next - ack_seq;
+  assign unacked_any = tx_next_seq != oldest_unacked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_previous <= 12'hFFF;
+      sent_count <= '0;
+    end else begin
+      ack_previous <= ack_seq;
+      sent_count <= sent_span[11] ? 12'd0 : sent_span;
+    end
+  end
+
+  // replay state
+  logic        replay_active;
+  logic        replay_pending;
+  logic [11:0] pending_seq;
+  logic [11:0] replay_first;
+  logic [11:0] replay_last;
+  logic [11:0] read_flit;
+  logic [1:0]  read_word;
+  logic [11:0] replayed_count;
+  logic        restart_pending;
+  logic [11:0] restart_seq;
+  logic        read_issued;
+
+  // NAK and timer decisions
+  logic [15:0] timer;
+  logic [15:0] timeout_limit;
+  logic        timer_expired;
+  logic        busy;
+  logic        nak_is_sent;
+  logic        nak_is_replayed;
+  logic        nak_start;
+  logic        nak_restart;
+  logic        timer_start;
+  logic        timer_restart;
+  logic        request;
+  logic        restart;
+  logic [11:0] request_seq;
+  logic [11:0] restart_target;
+
+  assign busy = replay_active || replay_pending;
+  assign timeout_limit = (replay_timeout < 16'd16) ? 16'd16 : replay_timeout;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timer_expired <= 1'b0;
+    end else begin
+      timer_expired <= unacked_any && !ack_advanced && !request && !restart && !timer_expired && timer >= timeout_limit - 16'd2;
+    end
+  end
+
+  assign nak_is_sent = (nak_seq + ~ack_previous) < sent_count;
+  assign nak_is_replayed = (nak_seq - replay_first) < replayed_count;
+
+  assign nak_start = nak_valid && !busy && nak_is_sent && !link_down;
+  assign nak_restart = nak_valid && replay_active && nak_is_replayed && !link_down;
+  assign timer_start = timer_expired && !busy && sent_count != '0 && !link_down && !nak_start;
+  assign timer_restart = timer_expired && replay_active && !link_down && !nak_restart;
+  assign request = nak_start || timer_start;
+  assign restart = nak_restart || timer_restart;
+  assign request_seq = nak_start ? nak_seq : oldest_unacked;
+  assign restart_target = nak_restart ? nak_seq : oldest_unacked;
+
+  // a restart already waiting for the end of the flit keeps its target
+  logic        restart_take;
+  logic        restart_any;
+  logic [11:0] restart_flit;
+
+  assign restart_take = restart && !restart_pending;
+  assign restart_any = restart || restart_pending;
+  assign restart_flit = restart_take ? restart_target : restart_seq;
+
+  // read issue: a replay starts only at a flit boundary of the output and never under tx_hold
+  logic        starting;
+  logic [11:0] start_seq;
+  logic        issue;
+  logic [6:0]  issue_flit;
+  logic [1:0]  issue_word;
+  logic        replay_active_next;
+
+  assign start_seq = replay_pending ? pending_seq : request_seq;
+  assign starting = !replay_active && (replay_pending || request) && boundary_next && !tx_hold;
+
+  always_comb begin
+    if (replay_active) begin
+      issue = read_word != 2'd0 || !tx_hold;
+      issue_flit = read_flit[6:0];
+      issue_word = read_word;
+    end else begin
+      issue = starting;
+      issue_flit = start_seq[6:0];
+      issue_word = 2'd0;
+    end
+  end
+
+  assign replay_active_next = starting || (replay_active && !(issue && read_word == 2'd3 && !restart_any && read_flit == replay_last));
+
+  assign read_request = issue;
+  assign read_seq = issue_flit;
+  assign read_index = issue_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_active <= 1'b0;
+      replay_pending <= 1'b0;
+      restart_pending <= 1'b0;
+      read_word <= '0;
+      read_issued <= 1'b0;
+    end else begin
+      replay_active <= replay_active_next;
+      read_issued <= issue;
+      if (starting) begin
+        replay_pending <= 1'b0;
+        read_word <= 2'd1;
+      end else if (request) begin
+        replay_pending <= 1'b1;
+      end
+      if (replay_active && issue) begin
+        read_word <= read_word + 2'd1;
+      end
+      if (replay_active && issue && read_word == 2'd3) begin
+        restart_pending <= 1'b0;
+      end else if (restart) begin
+        restart_pending <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // a waiting replay never starts before the oldest unacknowledged flit, so its range stays within the buffer
+    if (request) begin
+      pending_seq <= request_seq;
+    end else if ((pending_seq - oldest_unacked) >= 12'd2048) begin
+      pending_seq <= oldest_unacked;
+    end
+    if (starting) begin
+      replay_first <= start_seq;
+      replay_last <= newest_next;
+      read_flit <= start_seq;
+      replayed_count <= '0;
+    end else if (replay_active && issue && read_word == 2'd3) begin
+      if (restart_any) begin
+        replay_first <= restart_flit;
+        read_flit <= restart_flit;
+        replayed_count <= '0;
+      end else begin
+        read_flit <= read_flit + 12'd1;
+        replayed_count <= replayed_count + 12'd1;
+      end
+    end
+    if (restart_take) begin
+      restart_seq <= restart_target;
+    end
+  end
+
+  // the normal pipeline stands still during a replay and at a flit boundary under tx_hold
+  assign frame_advance_next = rst || (!replay_active_next && !issue && !(tx_hold && boundary_next));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_advance <= 1'b1;
+    end else begin
+      frame_advance <= frame_advance_next;
+    end
+  end
+
+  // a replay under tx_hold pauses between flits, which counts as quiet too
+  assign hold_quiet = tx_hold && !frame_advance && !read_issued && !(replay_active && read_word != 2'd0);
+
+  // replay timer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timer <= '0;
+    end else if (!unacked_any || ack_advanced || request || restart || timer_expired) begin
+      timer <= '0;
+    end else if (timer != 16'hFFFF) begin
+      timer <= timer + 16'd1;
+    end
+  end
+
+  // replays in a row without ack progress
+  logic [3:0] replay_run;
+  logic [3:0] run_base;
+  logic [3:0] run_next;
+  logic [3:0] limit;
+
+  assign limit = (replay_limit == 4'd0) ? 4'd1 : replay_limit;
+  assign run_base = ack_advanced ? 4'd0 : replay_run;
+  assign run_next = (run_base == 4'd15) ? run_base : run_base + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_run <= '0;
+      link_down <= 1'b0;
+    end else if (request || restart) begin
+      replay_run <= run_next;
+      if (run_next >= limit) begin
+        link_down <= 1'b1;
+      end
+    end else begin
+      replay_run <= run_base;
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnt_nak_replays <= '0;
+      cnt_timer_replays <= '0;
+    end else begin
+      if (nak_start || nak_restart) begin
+        cnt_nak_replays <= cnt_nak_replays + 16'd1;
+      end
+      if (timer_start || timer_restart) begin
+        cnt_timer_replays <= cnt_timer_replays + 16'd1;
+      end
+    end
+  end
+
+  assign replaying = busy;
+
+endmodule
