@@ -1,0 +1,78 @@
+FLOW_DIR ?= build/flow
+FLOW_CORES ?= 8
+FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# the platform overwrites DONT_USE_CELLS, so it goes on the command line
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	RESULTS_DIR=$(CURDIR)/$(FLOW_DIR)/results \
+	LOG_DIR=$(CURDIR)/$(FLOW_DIR)/logs \
+	REPORTS_DIR=$(CURDIR)/$(FLOW_DIR)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(FLOW_DIR)/objects \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(if $(RTL_FILES),RTL_FILES='$(abspath $(RTL_FILES))')
+
+FLOW_SOURCES = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC = $(wildcard constraints/*.sdc)
+SYNTH_NETLIST = $(FLOW_DIR)/results/1_2_yosys.v
+PLACED_ODB = $(FLOW_DIR)/3_3_repair.odb
+
+.PHONY: synth floorplan place place-report check-floorplan FORCE
+FORCE:
+
+# A stage reruns only when the content of its inputs changes: each stamp is
+# rewritten only when the hash of those files differs from the stored one.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/stamps/1_synth: $(FLOW_SOURCES) flow/config.mk FORCE
+	$(content_hash)
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/stamps/1_synth
+	$(ORFS) clean_synth
+	$(ORFS) $(abspath $@)
+
+synth: $(SYNTH_NETLIST)
+
+# openroad stages, each reading the database of the one before
+stage = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
+	FLOW_INPUT=$(CURDIR)/$(2) FLOW_OUTPUT=$(CURDIR)/$(3)
+
+define openroad_stage
+$(FLOW_DIR)/stamps/$(1): $(2) flow/$(1).tcl flow/load.tcl flow/config.mk $(3) FORCE
+	$$(content_hash)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
+	$$(call stage,$(1),$(2),$$@)
+endef
+
+$(eval $(call openroad_stage,2_1_floorplan,$(SYNTH_NETLIST),$(FLOW_SDC)))
+$(eval $(call openroad_stage,2_2_macros,$(FLOW_DIR)/2_1_floorplan.odb))
+$(eval $(call openroad_stage,2_3_pins,$(FLOW_DIR)/2_2_macros.odb))
+$(eval $(call openroad_stage,2_4_taps,$(FLOW_DIR)/2_3_pins.odb))
+$(eval $(call openroad_stage,2_5_pdn,$(FLOW_DIR)/2_4_taps.odb))
+$(eval $(call openroad_stage,3_1_global_place,$(FLOW_DIR)/2_5_pdn.odb,$(FLOW_SDC)))
+$(eval $(call openroad_stage,3_2_scan_stitch,$(FLOW_DIR)/3_1_global_place.odb,$(FLOW_SDC)))
+$(eval $(call openroad_stage,3_3_repair,$(FLOW_DIR)/3_2_scan_stitch.odb,$(FLOW_SDC)))
+
+floorplan: $(FLOW_DIR)/2_5_pdn.odb
+
+place: $(PLACED_ODB)
+
+check-floorplan: $(PLACED_ODB)
+	openroad -exit -no_splash -python scripts/check_floorplan.py $(PLACED_ODB) \
+	  $(SYNTH_NETLIST) constraints/interfaces.sdc
+
+# placed timing at the slow corner in the functional modes
+place-report: $(PLACED_ODB)
+	mkdir -p $(FLOW_DIR)/reports
+	for mode in full half; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_$$mode \
+	    FLOW_INPUT=$(CURDIR)/$(PLACED_ODB) FLOW_MODE=$$mode || exit 1; \
+	  cp $(FLOW_DIR)/logs/report_$$mode.log $(FLOW_DIR)/reports/place_$$mode.txt; \
+	done

@@ -1,0 +1,58 @@
+source $::env(PLATFORM_TCL)
+suppress_message STA 1111
+suppress_message STA 1140
+
+proc read_libraries {} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Any warning while reading means a name that matches nothing or a command
+# that did not take, so the stage stops there.
+proc read_constraints {sdc} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed || [regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $log]} {
+    puts "\[ERROR\] $sdc does not read cleanly $message"
+    exit 1
+  }
+}
+
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set log [sta::redirect_string_end]
+  if {$log ne ""} {
+    puts $log
+    puts "\[ERROR\] the constraints leave endpoints or registers unconstrained"
+    exit 1
+  }
+}
+
+proc check_supplies {} {
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        incr floating
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      puts $message
+      incr floating
+    }
+  }
+  if {$floating} {
+    puts "\[ERROR\] unconnected supply"
+    exit 1
+  }
+}
