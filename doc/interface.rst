@@ -217,7 +217,7 @@ Registers
    * - 0x03
      - ``REPLAY_LIMIT``
      - RW
-     - 6
+     - 4
      - bits 3:0: replays without ack progress before the link goes down (0 acts as 1)
    * - 0x04
      - ``STATUS``
@@ -474,19 +474,27 @@ the NAK word is taken at the west pins, plus the rest of the flit in progress.
   the pins changes nothing and is not counted.
 * An ack during a replay frees flits as usual. Freed flits still in the replay's
   range are sent anyway.
-* The replay timer runs while any flit is unacknowledged, restarts from zero at
+* The replay timer runs while any flit that has left the pins is
+  unacknowledged, restarts from zero at
   every ack that advances and at the start of every replay, and starts a replay
   of the oldest unacknowledged flit when it reaches ``REPLAY_TIMEOUT``, also
   during a replay.
 * When the ``REPLAY_LIMIT``-th replay in a row with no ack advance between
   them starts, ``link_down`` is set. That replay runs to its end. No more data flits are numbered and no replay starts,
   idle flits carry on, and only a link reset clears it.
-* ``(REPLAY_LIMIT + 1) * REPLAY_TIMEOUT`` must stay below 8,192 CK_TX cycles
-  and ``REPLAY_TIMEOUT`` above 512 cycles (the 128-flit round trip). A replayed
-  header is then never older than 2,048 flit times, which is inside half the
-  range of the 12-bit ack and of the 16-bit slot counts (14 slots a flit). The
-  reset values give 7,168 cycles. Both directions of the link are taken to run
-  at the same rate.
+* Every 2,048 CK_TX cycles the flits that had left the pins by the previous
+  such check must be acknowledged, or ``link_down`` is set. No stored flit is
+  therefore replayed more than 6,144 cycles (1,536 flit times) after it was
+  built, which keeps every replayed header inside half the range of the 12-bit
+  ack and of the 16-bit slot counts (14 slots a flit), however slowly the acks
+  creep forward. Both directions of the link are taken to run at the same
+  rate. The 8-bit NAK count is not covered by this bound: after more than 127
+  NAKs in that time an old count can read as new, which can only start a
+  needless replay of a flit still unacknowledged.
+* ``REPLAY_TIMEOUT`` must be above 512 cycles (the 128-flit round trip) and
+  ``(REPLAY_LIMIT + 1) * REPLAY_TIMEOUT`` below 6,144 cycles for timer replays
+  to run their course before the age check above ends the link. The reset
+  values (1024 and 4) give 5,120.
 
 Rate switch. Writing ``CONTROL.rate_half`` with a value different from the
 rate in use starts a switch. The flit in progress finishes, ``tx_valid`` falls,

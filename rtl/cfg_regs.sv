@@ -64,7 +64,7 @@ module cfg_regs #(
     if (fab_reg_rst) begin
       cfg_rate_half <= 1'b0;
       replay_timeout <= 16'd1024;
-      replay_limit <= 4'd6;
+      replay_limit <= 4'd4;
     end else if (write) begin
       if (cfg_req_addr == ADDR_CONTROL) begin
         cfg_rate_half <= cfg_req_data[0];

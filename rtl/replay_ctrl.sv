@@ -131,7 +131,7 @@ module replay_ctrl (
   assign nak_start = nak_valid && !busy && nak_is_sent && !link_down;
   assign nak_restart = nak_valid && replay_active && nak_is_replayed && !link_down;
   assign timer_start = timer_expired && !busy && sent_count != '0 && !link_down && !nak_start;
-  assign timer_restart = timer_expired && replay_active && !link_down && !nak_restart;
+  assign timer_restart = timer_expired && replay_active && sent_count != '0 && !link_down && !nak_restart;
   assign request = nak_start || timer_start;
   assign restart = nak_restart || timer_restart;
   assign request_seq = nak_start ? nak_seq : oldest_unacked;
@@ -244,10 +244,12 @@ module replay_ctrl (
   assign hold_quiet = tx_hold && !frame_advance && !read_issued && !(replay_active && read_word != 2'd0);
 
   // replay timer
+  // flits numbered but still held in the pipeline do not run the timer, because a replay can only
+  // read flits that have left the pins
   always_ff @(posedge clk) begin
     if (rst) begin
       timer <= '0;
-    end else if (!unacked_any || ack_advanced || request || restart || timer_expired) begin
+    end else if (!unacked_any || sent_count == '0 || ack_advanced || request || restart || timer_expired) begin
       timer <= '0;
     end else if (timer != 16'hFFFF) begin
       timer <= timer + 16'd1;
@@ -264,6 +266,32 @@ module replay_ctrl (
   assign run_base = ack_advanced ? 4'd0 : replay_run;
   assign run_next = (run_base == 4'd15) ? run_base : run_base + 4'd1;
 
+  // age bound: every 2048 cycles the flits sent before the previous check must be acknowledged.
+  // no stored flit then outlives 6144 cycles, so a replayed header stays inside half the range
+  // of the 12-bit ack and the 16-bit slot counts even when acks creep forward between replays.
+  logic [10:0] epoch_timer;
+  logic [11:0] epoch_newest;
+  logic [11:0] epoch_older;
+  logic [11:0] epoch_lag;
+  logic        epoch_stale;
+
+  assign epoch_lag = epoch_older - ack_seq;
+  assign epoch_stale = epoch_timer == 11'h7FF && epoch_lag != 12'd0 && !epoch_lag[11];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch_timer <= '0;
+      epoch_newest <= 12'hFFF;
+      epoch_older <= 12'hFFF;
+    end else begin
+      epoch_timer <= epoch_timer + 11'd1;
+      if (epoch_timer == 11'h7FF) begin
+        epoch_older <= epoch_newest;
+        epoch_newest <= newest_sent;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       replay_run <= '0;
@@ -275,6 +303,9 @@ module replay_ctrl (
       end
     end else begin
       replay_run <= run_base;
+      if (epoch_stale) begin
+        link_down <= 1'b1;
+      end
     end
   end
 

@@ -152,7 +152,7 @@ module fab_cfg_tb;
     check_read(8'h00, 32'h4C54_0008);
     check_read(8'h01, 32'd0);
     check_read(8'h02, 32'd1024);
-    check_read(8'h03, 32'd6);
+    check_read(8'h03, 32'd4);
     check_read(8'h04, 32'b0011);
     for (int v = 0; v < NUM_VC; v++) check_read(8'h10 + 8'(v), 32'd2048);
     check_read(8'h10 + 8'(NUM_VC), 32'd0);
