@@ -77,7 +77,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=workload_half",
+   "+test=replay",
+   "+test=rate_switch",
+   "+test=reset_fab",
+   "+test=reset_tx",
+   "+test=config",
+   "+test=backpressure",
+   "+test=nak_latency",
+   "+test=acks",
+   "+test=idle_credit",
+   "+test=vectors"
   ]
  },
  "spec": "doc/interface.rst",
