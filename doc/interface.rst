@@ -5,8 +5,9 @@ link_tx is the transmit side of one port of a 64-port scale-up switch. It
 takes 64-byte words from the crossbar on CK_FAB, queues them per virtual
 channel (VC), and sends them to the PHY as 256-byte flits on CK_TX, one
 512-bit word per CK_TX cycle. This page gives everything that can be seen at
-the ports and registers. The parameter ``NUM_VC`` is 8 in the delivered
-design. Every rule below holds for any ``NUM_VC`` from 4 to 16.
+the ports and registers. The parameter ``NUM_VC`` is 5 in the delivered
+design, the value whose first synthesis came nearest the planned 48,000
+cells. Every rule below holds for any ``NUM_VC`` from 4 to 16.
 
 Ports
 -----
@@ -130,7 +131,7 @@ Ports
      - CK_TX
      - flit word; byte ``i`` of the word on bits ``8i+7:8i``
 
-``NUM_SCAN`` is the number of scan chains (16). Every output is driven
+``NUM_SCAN`` is the number of scan chains (18). Every output is driven
 straight from a flip-flop. ``fab_in_ready``, ``fab_in_cfg_ready``,
 ``cfg_rsp_valid`` and ``tx_valid`` are the handshake outputs.
 
@@ -181,12 +182,12 @@ A configuration request is one word on the fabric stream with
 A read is answered by one cycle of ``cfg_rsp_valid`` with the register's
 value on ``cfg_rsp_data``, 2 to 4 CK_FAB cycles after the request is taken.
 ``cfg_rsp_data`` is 0 when ``cfg_rsp_valid`` is low. A write has no
-response. After a read is taken, ``fab_in_cfg_ready`` stays low until its
-response has been given, so at most one read is outstanding and responses come
+response and leaves ``fab_in_cfg_ready`` high. After a read is taken,
+``fab_in_cfg_ready`` stays low until its response has been given, so at most one read is outstanding and responses come
 in request order. A write takes effect in CK_FAB at the edge after it is taken;
 a read taken at the next edge returns the new value. A read of an address that
 is not listed returns 0, and a write to it or to a read-only register changes
-nothing.
+nothing. Bits that a register does not list read as 0.
 
 Registers
 ---------
@@ -222,7 +223,7 @@ Registers
    * - 0x04
      - ``STATUS``
      - RO
-     -
+     - 0
      - bit 0 ``link_down``, bit 1 ``rate_half_active``, bit 2 ``switching``, bit 3 ``replaying``
    * - 0x10 + v
      - ``CREDIT_LIMIT[v]``
@@ -328,7 +329,7 @@ set to the limit and the event counted in ``CREDIT_ERRORS``.
 
 Kind 1. The ack, the NAK (count and flit) and each VC's freed-slot count are
 stored when they advance, and the stored values go into every header built
-afterwards.
+40 CK_FAB cycles or more after the status word.
 
 Flit format
 -----------
@@ -464,6 +465,8 @@ sent again exactly as first sent, header included, and take no new credit.
 New flits follow, in sequence order, once the replay reaches that newest flit.
 The first replayed word leaves the north pins at most 10 CK_TX cycles after
 the NAK word is taken at the west pins, plus the rest of the flit in progress.
+Put another way, no flit other than the replay starts more than 10 CK_TX
+cycles after the NAK word is taken.
 
 * During a replay from flit ``s``, a NAK naming a flit that has already been
   sent again in this replay (all four of its words read from the replay

@@ -1,6 +1,6 @@
 module link_tx #(
-  parameter int NUM_VC = 8,
-  parameter int NUM_SCAN = 16
+  parameter int NUM_VC = 5,
+  parameter int NUM_SCAN = 18
 ) (
   input  logic                ck_fab,
   input  logic                ck_txf,

@@ -5,9 +5,10 @@ module link_tx_tb;
   import link_tx_flit_pkg::*;
   import link_tx_score_pkg::*;
 
-  localparam int NUM_VC = 8;
-  localparam int NUM_SCAN = 16;
-  localparam int DEPTH = 16;
+  localparam int NUM_VC = 5;
+  localparam int NUM_SCAN = 18;
+  localparam int DEPTH = 1 << ($clog2(128 / NUM_VC + 1) - 1);
+  localparam int TOP_VC = NUM_VC - 1;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -422,7 +423,7 @@ module link_tx_tb;
     partner.corrupt_seqs = '{partner.next_new};
     partner.silent_errors = 1;
     driver.quota[1] = 3;
-    driver.vc_mask = 16'h0002;
+    driver.vc_mask = 16'(1) << 1;
     driver.data_percent = 100;
     deadline = $realtime + 600 * tx_period + 2000.0;
     while (partner.timer_starts_seen == timer_before && $realtime < deadline)
@@ -506,21 +507,22 @@ module link_tx_tb;
 
   bit held_read_done;
 
-  // words queued on vc 7 at a reset never leave, even with credit after it
+  // words queued on the top vc at a reset never leave, even with credit after it
   task automatic queued_words_reset(input bit fabric_pin);
     drain();
-    driver.cfg_write(REG_CREDIT_LIMIT + 7, 16);
+    driver.cfg_write(REG_CREDIT_LIMIT + 8'(TOP_VC), 16);
     wait_fab_cycles(50);
-    partner.credit_hold[7] = 1;
-    driver.vc_mask = 16'h0080;
+    partner.credit_hold[TOP_VC] = 1;
+    driver.vc_mask = 16'(1) << TOP_VC;
     driver.data_percent = 100;
     wait_fab_cycles(100);
     driver.data_percent = 0;
     driver.withdraw_percent = 100;
     while (fab_in_valid)
       @(posedge ck_fab);
-    if (words_pending(7) != DEPTH)
-      fail($sformatf("vc 7 holds %0d words with no credit, partition of %0d", words_pending(7), DEPTH));
+    if (words_pending(TOP_VC) != DEPTH)
+      fail($sformatf("vc %0d holds %0d words with no credit, partition of %0d", TOP_VC, words_pending(TOP_VC),
+                     DEPTH));
 
     #($urandom_range(900) / 1000.0 + 0.05);
     if (fabric_pin)
@@ -530,7 +532,7 @@ module link_tx_tb;
     #(20.0 + $urandom_range(900) / 1000.0);
     rst_fab_n = 1;
     rst_tx_n = 1;
-    partner.credit_hold[7] = 0;
+    partner.credit_hold[TOP_VC] = 0;
     wait_link_up();
     wait_fab_cycles(300);
     if (partner.data_flits_first != 0)
@@ -538,7 +540,7 @@ module link_tx_tb;
 
     driver.withdraw_percent = 0;
     driver.vc_mask = '1;
-    driver.cfg_write(REG_CREDIT_LIMIT + 7, CREDIT_LIMIT_RESET);
+    driver.cfg_write(REG_CREDIT_LIMIT + 8'(TOP_VC), CREDIT_LIMIT_RESET);
     driver.data_percent = 100;
     wait_fab_cycles(200);
   endtask
@@ -770,7 +772,7 @@ module link_tx_tb;
     driver.cfg_write(REG_CREDIT_LIMIT, limit);
     partner.credit_hold[0] = 1;
     wait_fab_cycles(50);
-    driver.vc_mask = 16'h0001;
+    driver.vc_mask = 16'(1) << 0;
     driver.quota[0] = limit / 4 + 8;
     driver.data_percent = 100;
     wait_fab_cycles(600);
@@ -799,7 +801,7 @@ module link_tx_tb;
     driver.cfg_write(REG_CREDIT_LIMIT + 2, 0);
     wait_fab_cycles(50);
     taken_base = taken_words[2];
-    driver.vc_mask = 16'h0004;
+    driver.vc_mask = 16'(1) << 2;
     driver.quota[2] = 40;
     driver.data_percent = 100;
     while (taken_words[2] == taken_base)
@@ -831,7 +833,7 @@ module link_tx_tb;
       fail("vc 2 ready while its partition is full");
 
     // credit from limit writes
-    driver.vc_mask = 16'h0004;
+    driver.vc_mask = 16'(1) << 2;
     partner.credit_hold[2] = 1;
     driver.cfg_write(REG_CREDIT_LIMIT + 2, 64);
     wait_fab_cycles(400);
@@ -843,28 +845,28 @@ module link_tx_tb;
     driver.vc_mask = '1;
     drain();
 
-    // exhaustion and return on vc 5
-    driver.cfg_write(REG_CREDIT_LIMIT + 5, 128);
+    // exhaustion and return on the top vc
+    driver.cfg_write(REG_CREDIT_LIMIT + 8'(TOP_VC), 128);
     wait_fab_cycles(50);
-    delivered_base = delivered_words[5];
-    partner.credit_hold[5] = 1;
-    driver.vc_mask = 16'h0020;
+    delivered_base = delivered_words[TOP_VC];
+    partner.credit_hold[TOP_VC] = 1;
+    driver.vc_mask = 16'(1) << TOP_VC;
     driver.data_percent = 100;
     wait_fab_cycles(300);
-    if (fab_in_ready[5])
-      fail("vc 5 ready with credit exhausted and its partition full");
-    if (delivered_words[5] - delivered_base != 32)
-      fail($sformatf("vc 5 sent %0d words on 128 slots", delivered_words[5] - delivered_base));
-    partner.credit_hold[5] = 0;
+    if (fab_in_ready[TOP_VC])
+      fail($sformatf("vc %0d ready with credit exhausted and its partition full", TOP_VC));
+    if (delivered_words[TOP_VC] - delivered_base != 32)
+      fail($sformatf("vc %0d sent %0d words on 128 slots", TOP_VC, delivered_words[TOP_VC] - delivered_base));
+    partner.credit_hold[TOP_VC] = 0;
     deadline = $realtime + 600.0;
-    while (!fab_in_ready[5] && $realtime < deadline)
+    while (!fab_in_ready[TOP_VC] && $realtime < deadline)
       @(posedge ck_fab);
-    if (!fab_in_ready[5])
-      fail("vc 5 ready never rose after credit returned");
+    if (!fab_in_ready[TOP_VC])
+      fail($sformatf("vc %0d ready never rose after credit returned", TOP_VC));
     driver.vc_mask = '1;
     wait_fab_cycles(300);
     drain();
-    driver.cfg_write(REG_CREDIT_LIMIT + 5, CREDIT_LIMIT_RESET);
+    driver.cfg_write(REG_CREDIT_LIMIT + 8'(TOP_VC), CREDIT_LIMIT_RESET);
 
     // return above an odd limit clamps to it, then a raise to a whole number of words
     for (int v = 0; v < NUM_VC; v++)
@@ -940,7 +942,7 @@ module link_tx_tb;
 
     // repeated acks when idle
     driver.quota[0] = 200;
-    driver.quota[4] = 100;
+    driver.quota[TOP_VC] = 100;
     driver.data_percent = 100;
     wait_fab_cycles(400);
     drain();
@@ -1031,7 +1033,7 @@ module link_tx_tb;
       if (partner.view_credit[3] != partner.own_credit[3])
         fail($sformatf("far end holds %0d for vc 3, sent %0d", partner.view_credit[3], partner.own_credit[3]));
     end
-    driver.vc_mask = 16'h0008;
+    driver.vc_mask = 16'(1) << 3;
     driver.data_percent = 100;
     wait_fab_cycles(300);
     driver.vc_mask = '1;

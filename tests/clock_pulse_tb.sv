@@ -5,8 +5,8 @@ module clock_pulse_tb;
   import link_tx_flit_pkg::*;
   import link_tx_score_pkg::*;
 
-  localparam int NUM_VC = 8;
-  localparam int NUM_SCAN = 16;
+  localparam int NUM_VC = 5;
+  localparam int NUM_SCAN = 18;
   localparam int SWITCHES = 10;
   localparam real MIN_PULSE = 0.470;
   localparam logic [7:0] REG_CONTROL = 8'h01;

@@ -43,7 +43,7 @@ module tx_top_smoke_tb;
   logic [511:0]        tx_data;
   logic [15:0]         scan_out;
 
-  link_tx u_link_tx (
+  link_tx #(.NUM_VC(NUM_VC), .NUM_SCAN(16)) u_link_tx (
     .ck_fab(ck_fab), .ck_txf(ck_txf), .ck_txh(ck_txh), .ck_scan(ck_scan),
     .rst_fab_n(rst_fab_n), .rst_tx_n(rst_tx_n), .scan_mode(1'b0), .scan_en(1'b0),
     .scan_in(16'd0), .scan_out(scan_out),
