@@ -55,7 +55,7 @@ module mailbox #(
   assign forward_live = {cfg_credit_limit, st_credit_return, st_rev_credit, st_rev_ack, st_rev_nak_count,
                          st_rev_nak_seq, cfg_replay_timeout, cfg_replay_limit, cfg_rate_half};
   assign forward_reset = {{NUM_VC{12'd2048}}, {(NUM_VC*32){1'b0}}, 12'd4095, 8'd0,
-                          12'd0, 16'd1024, 4'd8, 1'b0};
+                          12'd0, 16'd1024, 4'd4, 1'b0};
   assign {credit_limit, credit_return, rev_credit, rev_ack, rev_nak_count,
           rev_nak_seq, replay_timeout, replay_limit, tx_rate_half} = forward_tx;
 

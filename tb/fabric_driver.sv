@@ -50,6 +50,8 @@ module fabric_driver #(
   bit read_outstanding = 0;
   longint read_cycle = 0;
   int read_id = 0;
+  logic [7:0] read_address = 0;
+  bit cfg_ready_kept = 0;
   logic [31:0] read_data[int];
   bit read_lost[int];
 
@@ -70,6 +72,21 @@ module fabric_driver #(
     for (int v = 0; v < 16; v++)
       quota[v] = -1;
   end
+
+  // bits of each register in the map; the rest read as 0
+  function automatic logic [31:0] listed_bits(input logic [7:0] address);
+    if (address == 8'h00)
+      return '1;
+    if (address == 8'h01)
+      return 32'h1;
+    if (address == 8'h02 || (address >= 8'h20 && address <= 8'h26))
+      return 32'hFFFF;
+    if (address == 8'h03 || address == 8'h04)
+      return 32'hF;
+    if (address >= 8'h10 && address < 8'h10 + NUM_VC)
+      return 32'hFFF;
+    return 0;
+  endfunction
 
   function automatic word_t random_word();
     word_t word;
@@ -95,12 +112,19 @@ module fabric_driver #(
                        edges_since_tx_reset));
     end
 
+    // from a write on, fab_in_cfg_ready stays high until a read is taken
+    if (cfg_ready_kept && !fab_in_cfg_ready)
+      fail("fab_in_cfg_ready fell after a write with no read taken");
+
     if (cfg_rsp_valid) begin
       if (!read_outstanding)
         fail($sformatf("cfg_rsp_valid with no read outstanding, data %h", cfg_rsp_data));
       else begin
         if (cycle - read_cycle < 3 || cycle - read_cycle > 5)
           fail($sformatf("read response %0d cycles after the request was taken", cycle - read_cycle - 1));
+        if ((cfg_rsp_data & ~listed_bits(read_address)) != 0)
+          fail($sformatf("register 0x%02h reads %h, bits outside %h must read 0", read_address, cfg_rsp_data,
+                         listed_bits(read_address)));
         read_data[read_id] = cfg_rsp_data;
         read_outstanding = 0;
       end
@@ -130,10 +154,12 @@ module fabric_driver #(
         fail("transfer completed in rst_fab_n");
       if (fab_in_cfg) begin
         taken_id = cfg_queue[0].id;
+        cfg_ready_kept = cfg_queue[0].write;
         if (!cfg_queue[0].write) begin
           read_outstanding = 1;
           read_cycle = cycle;
           read_id = cfg_queue[0].id;
+          read_address = cfg_queue[0].address;
         end
         void'(cfg_queue.pop_front());
       end else if (fab_in_vc >= NUM_VC) begin
@@ -168,8 +194,10 @@ module fabric_driver #(
     link_up = 0;
     ready_seen = 0;
     edges_since_tx_reset = 0;
-    if (!rst_fab_n)
+    if (!rst_fab_n) begin
       illegal_taken = 0;
+      cfg_ready_kept = 0;
+    end
     if (!rst_fab_n && read_outstanding) begin
       read_lost[read_id] = 1;
       read_data[read_id] = 'x;
@@ -215,7 +243,7 @@ module fabric_driver #(
     if (data_percent == 0 || $urandom_range(99) >= data_percent)
       return;
 
-    if (illegal_percent != 0 && link_up && $urandom_range(99) < illegal_percent) begin
+    if (NUM_VC < 16 && illegal_percent != 0 && link_up && $urandom_range(99) < illegal_percent) begin
       fab_in_valid = 1;
       fab_in_vc = 4'(NUM_VC + $urandom_range(15 - NUM_VC));
       fab_in_data = random_word();

@@ -975,7 +975,7 @@ module link_partner #(
       0: return {2'(2 + $urandom_range(1)), 30'($urandom), 32'($urandom)};
       1: return status_word(0, 12'(sent_ack), 8'(current_nak_count), 12'(current_nak_seq), 0, 4'(vc),
                             16'($urandom));
-      2: return status_word(0, 12'(sent_ack), 8'(current_nak_count), 12'(current_nak_seq), 1,
+      2: return status_word(0, 12'(sent_ack), 8'(current_nak_count), 12'(current_nak_seq), NUM_VC < 16,
                             4'(NUM_VC + $urandom_range(15 - NUM_VC)), 16'($urandom));
       3: return status_word(0, 12'(seq_add(sent_ack, -1 - $urandom_range(6))), 8'(current_nak_count),
                             12'(current_nak_seq), 1, 4'(vc), 16'(freed_count[vc] - 4 * (1 + $urandom_range(3))));

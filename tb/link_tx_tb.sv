@@ -486,12 +486,27 @@ module link_tx_tb;
         if (!partner.replay_active)
           fail("no replay before switch 6");
       end
+      // switch 8 comes early in a replay of a long window, which must pause for it
+      if (i == 8) begin
+        partner.ack_hold = 1;
+        deadline = $realtime + 2000.0;
+        while (partner.outstanding_at_pins() < 100 && $realtime < deadline)
+          @(posedge ck_fab);
+        partner.nak_flit((partner.dut_last_ack + 1) & 4095);
+        deadline = $realtime + 200.0;
+        while (!partner.replay_active && $realtime < deadline)
+          @(posedge ck_fab);
+        if (!partner.replay_active || partner.outstanding_at_pins() < 100)
+          fail($sformatf("no replay of %0d flits before switch 8", partner.outstanding_at_pins()));
+      end
       driver.cfg_write(REG_CONTROL, (i % 2 == 0));
       if (i == 4) begin
         wait_fab_cycles(6);
         driver.cfg_write(REG_CONTROL, 1);
       end
       wait_switches(i + 1);
+      if (i == 8)
+        partner.ack_hold = 0;
       if (i == 2) begin
         driver.cfg_write(REG_CONTROL, 1);
         wait_fab_cycles(150);
