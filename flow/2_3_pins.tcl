@@ -93,7 +93,11 @@ place_ports [concat st_valid [bus st_data 0 63]] west 2.0 $band_top
 
 # east
 set chains {}
-for {set chain 0} {$chain < 16} {incr chain} {
+set chain_count [llength [lmap term [$block getBTerms] {
+  if {![string match scan_in* [$term getName]]} continue
+  $term getName
+}]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_ports [concat rst_fab_n rst_tx_n ck_scan scan_mode scan_en $chains] east 2.0 [expr {$die_height - 2.0}]

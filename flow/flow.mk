@@ -76,3 +76,21 @@ place-report: $(PLACED_ODB)
 	    FLOW_INPUT=$(CURDIR)/$(PLACED_ODB) FLOW_MODE=$$mode || exit 1; \
 	  cp $(FLOW_DIR)/logs/report_$$mode.log $(FLOW_DIR)/reports/place_$$mode.txt; \
 	done
+
+$(eval $(call openroad_stage,4_1_cts,$(PLACED_ODB),$(FLOW_SDC)))
+
+.PHONY: cts cts-report
+
+cts: $(FLOW_DIR)/4_1_cts.odb
+
+# clock latency, skew and slack, one openroad session for each mode and corner
+CLOCK_REPORTS = full:slow full:fast half:slow half:fast shift:fast
+
+cts-report: $(FLOW_DIR)/4_1_cts.odb
+	mkdir -p $(FLOW_DIR)/reports
+	for run in $(CLOCK_REPORTS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_$${mode}_$$corner \
+	    FLOW_INPUT=$(CURDIR)/$< FLOW_MODE=$$mode FLOW_CORNER=$$corner || exit 1; \
+	done
+	cd $(FLOW_DIR)/reports && cat $(foreach run,$(CLOCK_REPORTS),clocks_$(subst :,_,$(run)).txt) >clocks.txt

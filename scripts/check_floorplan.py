@@ -193,7 +193,8 @@ fabric_chains = int(re.search(r"set fabric_chains (\d+)", open(sdc_path).read())
 scan_flops = {name for name, inst in insts.items() if inst.getMaster().getName().startswith("SDFH")}
 stitched = set()
 lengths = {"CK_FAB": [], "CK_TX": []}
-for chain in range(16):
+chain_ports = [term for term in block.getBTerms() if term.getName().startswith("scan_in")]
+for chain in range(len(chain_ports)):
     reached = through_buffers(block.findBTerm(f"scan_in[{chain}]").getNet())
     members = []
     while True:
@@ -220,6 +221,8 @@ if stitched != scan_flops:
 for clock, counts in lengths.items():
     if counts and max(counts) > 1.1 * min(counts) + 1:
         failures.append(f"{clock} chains are unbalanced: {counts}")
+    if counts and not 300 <= min(counts) <= max(counts) <= 500:
+        failures.append(f"{clock} chains are not about 400 flip-flops: {counts}")
 print(f"chains: CK_FAB {lengths['CK_FAB']}, CK_TX {lengths['CK_TX']}")
 print(f"outline {um(die.dx()):.2f} x {um(die.dy()):.2f} um, starting utilization {utilization:.1%}")
 

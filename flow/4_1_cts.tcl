@@ -1,0 +1,227 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_libraries
+read_db $::env(FLOW_INPUT)
+read_constraints constraints/full.sdc
+check_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's clock wire is 51 ohm/um, nearly three times M5, so the tree is
+# estimated on the layers it is routed on.
+set_wire_rc -clock -layers {M5 M6}
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# tx clock mux
+# Placement pulls the mux toward its enables and the scan clock, far from ck_txf and
+# ck_txh on the north edge. It is moved with the rest of its module to the middle of the
+# CK_TX registers, where the tree starts, and both clock muxes take SLVT.
+set xs {}
+set ys {}
+foreach register [all_registers -clock [get_clocks CK_TXF] -cells] {
+  set inst [sta::sta_to_db_inst $register]
+  if {[string match u_tx_clock_mux.* [$inst getName]]} {
+    continue
+  }
+  lappend xs [lindex [$inst getLocation] 0]
+  lappend ys [lindex [$inst getLocation] 1]
+}
+set mux_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set mux_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+foreach inst [$block getInsts] {
+  if {[string match u_tx_clock_mux.* [$inst getName]]} {
+    $inst setLocation $mux_x $mux_y
+  }
+}
+foreach name {u_tx_clock_mux.u_mux u_fab_clock_root.u_mux} {
+  set inst [$block findInst $name]
+  regsub {_[A-Z]+$} [[$inst getMaster] getName] _SL slvt
+  $inst swapMaster [[ord::get_db] findMaster $slvt]
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set micron [$block getDbUnitsPerMicron]
+lassign [[$block findInst u_tx_clock_mux.u_mux] getLocation] x y
+puts [format "tx clock mux at %.1f %.1f um" [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+
+# SRAM clock pins off the tree
+# The tree builder puts macros on a separate tree of their own, which clocks them well
+# before the registers, so the pins are hung on the register tree after it is built.
+set srams {}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set sram [get_cells [$inst getName]]
+  lappend srams $sram
+  foreach pin [get_pins -of_objects $sram] {
+    if {[get_property $pin is_clock]} {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set root [[[$iterm getNet] getFirstOutput] getInst]
+      lappend sram_clock_pins [list $iterm $root]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins off the tree: [llength $sram_clock_pins]"
+
+proc cell_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc new_cells {before} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict incr added [[$inst getMaster] getName]
+    }
+  }
+  return $added
+}
+
+# tree
+set before [cell_names]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_SL \
+  -sink_clustering_enable -repair_clock_nets
+puts "clock tree cells: [new_cells $before]"
+
+# Walk from a net back through buffers to the gate that drives the clock.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# SRAM clock pins on the register tree
+# An SRAM clock pin loads as much as 50 flip-flops, so each pin gets a buffer of its
+# own beside it, fed from the same net as the nearest leaf buffer that clocks only
+# flip-flops. The pin then sees that leaf's latency without slowing its registers.
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr registers
+    } else {
+      incr others
+    }
+  }
+  if {$registers < 4 || $others > 0} {
+    continue
+  }
+  dict lappend leaves [clock_root $net] [$driver getInst]
+}
+set index 0
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf [dict get $leaves $root] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s beside %s, %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {double($best_distance) / $micron}]]
+  incr index
+}
+
+# legal tree
+detailed_placement
+global_connect
+
+# constraints with the tree
+set ::clock_tree_built 1
+read_constraints constraints/full.sdc
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+
+# Open the half-rate arc through the mux and free scan_en, so that one pass sees both
+# PHY clocks on the CK_TX registers and the shift paths of every chain. The two clocks
+# have no hold relation between them, and the mode constraints come back after repair.
+unset_disable_timing -from B1 -to Y [get_cells u_tx_clock_mux.u_mux]
+unset_case_analysis [get_ports scan_en]
+
+proc report_sram_hold {srams} {
+  set worst ""
+  set failing 0
+  foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack > 1e20} {
+      continue
+    }
+    if {$slack < 0} {
+      incr failing
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts [format "SRAM input hold: worst %.1f ps, %d pins failing" $worst $failing]
+}
+
+# timing repair
+report_worst_slack -min -digits 1
+report_sram_hold $srams
+# The delay cells carry xp in their names and fall under the platform's list.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
+set before [cell_names]
+repair_timing -setup -setup_margin 10 -max_utilization 70
+puts "setup repair cells: [new_cells $before]"
+set before [cell_names]
+repair_timing -hold -hold_margin 10 -max_utilization 70
+puts "hold repair cells: [new_cells $before]"
+report_worst_slack -min -digits 1
+report_sram_hold $srams
+
+set_disable_timing -from B1 -to Y [get_cells u_tx_clock_mux.u_mux]
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,184 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# one corner, one mode
+set mode $::env(FLOW_MODE)
+set corner $::env(FLOW_CORNER)
+foreach file $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $file
+}
+read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layers {M5 M6}
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# slack
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+proc worst {pins property} {
+  set result ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < 1e20 && ($result eq "" || $slack < $result)} {
+      set result $slack
+    }
+  }
+  return $result
+}
+
+set north [get_ports -filter "direction == output" tx_*]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [get_cells [$inst getName]]
+  }
+}
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+
+# Walk from a clock pin back through buffers and clock gates to the gate that roots
+# its tree, counting the buffers passed.
+proc tree_root {iterm} {
+  set depth 0
+  set gated 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      incr depth
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list [$inst getName] $depth $gated]
+    }
+  }
+  return [list "" $depth $gated]
+}
+
+# sinks by domain
+set domain_of_root {u_tx_clock_mux.u_mux CK_TX u_fab_clock_root.u_mux CK_FAB}
+set sinks [all_registers -clock_pins]
+foreach sram $srams {
+  foreach pin [get_pins -of_objects $sram] {
+    if {[get_property $pin is_clock] && [lsearch -exact $sinks $pin] < 0} {
+      lappend sinks $pin
+    }
+  }
+}
+set untimed 0
+set flat {}
+set untimed_gated {}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [tree_root $iterm] root depth gated
+  if {![dict exists $domain_of_root $root]} {
+    continue
+  }
+  set domain [dict get $domain_of_root $root]
+  if {$depth == 0} {
+    dict incr flat $domain
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  if {$late eq "NULL" || $early eq "NULL" || ![regexp {clk_src (\S+)} [$late tag] -> source]} {
+    # OpenSTA passes no edge through a clock gate whose SE is held at 1 (shift mode),
+    # so those registers are listed as untimed rather than failed.
+    if {$gated} {
+      dict incr untimed_gated $domain
+    } else {
+      incr untimed
+    }
+    continue
+  }
+  # midway between early and late, which is the latency without the 5% derates
+  set latency [expr {([sta::time_sta_ui [$late arrival]] + [sta::time_sta_ui [$early arrival]]) / 2}]
+  set kind [expr {[$inst isBlock] ? "sram" : "register"}]
+  dict lappend latencies $domain [list $name $kind $source $latency]
+}
+
+# a tree must stand under every domain
+set failed 0
+if {![info exists latencies]} {
+  puts "\[ERROR\] no clock sink reaches the CK_TX or CK_FAB root gate"
+  exit 1
+}
+dict for {domain count} $flat {
+  puts "\[ERROR\] $count $domain sinks hang on the root net, so no clock tree was built"
+  incr failed
+}
+if {$untimed} {
+  puts "\[ERROR\] $untimed clock sinks have no clock arrival in $mode"
+  incr failed
+}
+if {$failed} {
+  exit 1
+}
+
+proc spread {entries} {
+  set values [lmap entry $entries {lindex $entry 3}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [llength $values] $low $high $mean [expr {$high - $low}]]
+}
+
+# table
+set report [open [file join $::env(REPORTS_DIR) clocks_${mode}_$corner.txt] w]
+puts $report [format "%-6s %-5s %-7s %-8s %-9s %6s %7s %7s %7s %7s" \
+  mode corner domain source sinks count min max mean skew]
+dict for {domain entries} $latencies {
+  set source [lsort -unique [lmap entry $entries {lindex $entry 2}]]
+  set registers [lsearch -all -inline -index 1 $entries register]
+  set rams [lsearch -all -inline -index 1 $entries sram]
+  foreach {label group} [list all $entries registers $registers sram $rams] {
+    if {[llength $group] == 0} {
+      continue
+    }
+    puts $report [format "%-6s %-5s %-7s %-8s %-9s %6d %7.1f %7.1f %7.1f %7.1f" \
+      $mode $corner $domain [join $source ,] $label {*}[spread $group]]
+  }
+}
+dict for {domain count} $untimed_gated {
+  puts $report [format "%-6s %-5s %-7s %d sinks behind clock gates untimed" $mode $corner $domain $count]
+}
+puts $report ""
+puts $report [format "%-6s %-5s %9s %9s %9s %9s %9s %9s" \
+  mode corner setup_wns setup_tns hold_wns north_max north_min sram_hold]
+puts $report [format "%-6s %-5s %9.1f %9.1f %9.1f %9s %9s %9s" $mode $corner \
+  $setup_wns $setup_tns $hold_wns \
+  [expr {[llength $north] ? [format %.1f [worst $north slack_max]] : "-"}] \
+  [expr {[llength $north] ? [format %.1f [worst $north slack_min]] : "-"}] \
+  [format %.1f [worst $sram_inputs slack_min]]]
+puts $report ""
+
+# SRAM clock pins against their domain's registers
+dict for {domain entries} $latencies {
+  set mean [lindex [spread [lsearch -all -inline -index 1 $entries register]] 3]
+  foreach entry [lsort -index 0 [lsearch -all -inline -index 1 $entries sram]] {
+    lassign $entry name kind source latency
+    puts $report [format "%-6s %-5s %-7s %-64s %7.1f %+7.1f" $mode $corner $domain $name \
+      $latency [expr {$latency - $mean}]]
+  }
+}
+close $report
+
+set report [open [file join $::env(REPORTS_DIR) clocks_${mode}_$corner.txt]]
+puts [read $report]
+close $report
