@@ -94,3 +94,8 @@ cts-report: $(FLOW_DIR)/4_1_cts.odb
 	    FLOW_INPUT=$(CURDIR)/$< FLOW_MODE=$$mode FLOW_CORNER=$$corner || exit 1; \
 	done
 	cd $(FLOW_DIR)/reports && cat $(foreach run,$(CLOCK_REPORTS),clocks_$(subst :,_,$(run)).txt) >clocks.txt
+
+$(eval $(call openroad_stage,5_1_global_route,$(FLOW_DIR)/4_1_cts.odb,$(FLOW_SDC)))
+
+.PHONY: grt
+grt: $(FLOW_DIR)/5_1_global_route.odb

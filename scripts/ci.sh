@@ -28,6 +28,7 @@ step() {
 step model_tests make test
 step unit_tests make unit
 step signoff_bench make mutants
+step clock_pulse bash tests/run_clock_pulse.sh
 step flow_place make place
 step signoff_early make early
 step floorplan_rules make check-floorplan

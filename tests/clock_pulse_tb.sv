@@ -132,6 +132,24 @@ module clock_pulse_tb;
     last_edge = $realtime;
   end
 
+  // each mux enable may change only while its own clock is low, which is what the
+  // multicycle paths on the enables at the AO222 inputs assume
+  logic full_enable_probe;
+  logic half_enable_probe;
+
+  assign full_enable_probe = dut.u_tx_clock_mux.full_enable;
+  assign half_enable_probe = dut.u_tx_clock_mux.half_enable;
+
+  always @(full_enable_probe) begin
+    if (judging && ck_txf !== 1'b0)
+      fail($sformatf("full-rate enable changed to %b while ck_txf was high", full_enable_probe));
+  end
+
+  always @(half_enable_probe) begin
+    if (judging && ck_txh !== 1'b0)
+      fail($sformatf("half-rate enable changed to %b while ck_txh was high", half_enable_probe));
+  end
+
   initial begin
     test_name = "clock_pulse";
     score_restart();
