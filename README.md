@@ -1,31 +1,48 @@
 # link_tx
 
 link_tx is the flit-mode link transmitter of one port of a 64-port scale-up
-switch. It takes 64-byte words from the crossbar on CK_FAB into eight
+switch. It takes 64-byte words from the crossbar on CK_FAB into five
 credit-gated virtual-channel queues, packs them into 256-byte flits with a
 header, CRC-64 and FEC, keeps every data flit in a replay buffer until the
 partner acknowledges it, and sends one 512-bit word per CK_TX cycle to the PHY.
 It is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros, in three
-modes (FULL, HALF, SHIFT) on one routed database.
+modes (FULL, HALF, SHIFT) on one database.
 
-The design is not signed off. The state of every target is in the table below
-and every open item is listed in `signoff/pending`.
+![placement](runs/placed.png)
+
+The picture is the placed design of commit a972356 (243 x 162 um). Dark blocks
+are the SRAMs: eight replay SRAMs in the middle band, the eight queue
+register files in the south row. Colours mark the flip-flops of the packer
+(blue), CRC (red), FEC (orange), replay (green), output (purple), arbiter
+(cyan) and fabric ingress (yellow), and grey is everything else.
+
+The design is not signed off. The flow ends at a clock-tree trial, no
+routed database exists yet, and `signoff run signoff/link_tx.toml` has only
+been run in part (`--only` and `--early`). Every open item is listed in
+`signoff/pending`.
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Payload throughput, full rate | 476 Gb/s | not yet measured | |
-| Payload throughput, half rate | 238 Gb/s | not yet measured | |
-| Setup and hold, SS, FULL and HALF | met | not yet run | |
-| Hold, FF, FULL, HALF, SHIFT | met | not yet run | |
-| CK_TX insertion delay, both rates | 350 ps or less | not yet run | |
-| CK_FAB insertion delay | 350 ps or less | not yet run | |
-| Skew per domain | 80 ps or less | not yet run | |
-| SLVT share of cells | 32% or less | not yet run | |
-| Static IR drop per rail | 2.5% or less | not yet run | |
-| Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | not yet run | |
-| NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | not yet run | |
+| Payload throughput, full rate | 476 Gb/s | 476.09 Gb/s | bench `workload`, commit 67de036 |
+| Payload throughput, half rate | 238 Gb/s | 238.04 Gb/s | bench `workload_half`, commit 67de036 |
+| Setup at SS, FULL and HALF, after placement (ideal clocks) | met | +2.0 ps and +2.0 ps | `make place-report`, commit a972356 |
+| Setup at SS, FULL and HALF, after the clock tree | met | -20.6 ps, missed | clock-tree trial, commit 8124f1b (runs/cts_trial.rst) |
+| Hold at FF, FULL, HALF, SHIFT | met | -19.7, -20.5, -84.7 ps, missed | clock-tree trial, commit 8124f1b |
+| CK_TX insertion delay, mux included | 350 ps or less | 350.4 ps FULL, 357.7 ps HALF, missed | clock-tree trial, commit 8124f1b |
+| CK_FAB insertion delay | 350 ps or less | 186 ps | clock-tree trial, commit 8124f1b |
+| Skew per domain, SRAM pins included | 80 ps or less | CK_TX 46.1 ps, CK_FAB 26.8 ps | clock-tree trial, commit 8124f1b |
+| SLVT share of cells | 32% or less | 4.4% after placement | `make place`, commit a972356 |
+| Static IR drop per rail | 2.5% or less | not run | |
+| Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest, 22.0 cycles worst | `tests/run_clock_pulse.sh`, bench `rate_switch`, commit 3000ffc |
+| NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 9.05 cycles worst | bench `nak_latency`, commit 67de036 |
+| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/cts_trial.rst (placed database, no routing) | clock-tree trial, commit 8124f1b |
+
+The clock-tree figures come from a trial on the placed database at
+`NUM_VC` = 8 and rest on placement parasitics and the typical-only SRAM
+views, so they are estimates. The design is flat, so flat timing across a
+hierarchy does not apply.
 
 ## Documents
 
@@ -35,21 +52,25 @@ and every open item is listed in `signoff/pending`.
 | doc/interface.rst | ports, registers, status word, flit format, transmission and reset behaviour |
 | doc/integration.rst | notes for chip integration |
 | doc/design_review.rst | review findings and the test or run that covers each |
-| runs/ | the run table and a record of each run that decided something |
+| runs/runs.rst | the run table and, beside it, a record of each run that decided something |
 
 ## Tools
 
 The flow needs the machine's installed tools: Yosys with read_slang,
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator, Icarus Verilog,
-Python 3 with pytest, and the `signoff` command, which is the project's
-sign-off. Only `SIGNOFF PASS` from `signoff run signoff/link_tx.toml` counts as
-signed off.
+Python 3 with pytest, KLayout's Python module (`PYTHON_EXE`) for the picture,
+and the `signoff` command, which is the project's sign-off. Only
+`SIGNOFF PASS` from `signoff run signoff/link_tx.toml` counts as signed off.
+`make model` installs rumur from Debian's packages.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, unit tests, the bench and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database and the floorplan rules |
-| `make place` | synthesis through global placement and repair |
-| `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | every stage to GDS and the whole sign-off run (outside CI, hours) |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench, coverage and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database and the floorplan and scan rules |
+| `make place` | synthesis through global placement and repair, one database per stage under `build/flow` |
+| `make cts cts-report` | the clock-tree stage and the insertion and skew table for FULL and HALF at SS and FF |
+| `make model` | the Murphi protocol models (outside CI, about three minutes) |
+
+A stage is redone only when the content of its inputs changes. `build/`
+holds every generated file and is not committed.
