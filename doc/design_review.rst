@@ -1,15 +1,19 @@
 Design review
 =============
 
-Each row is a fault found in a review of the plan, with the case that shows
+Each row is a fault found in the plan, with the case that shows
 it, its fix and the test or run that covers it. Rows DR-1 to DR-13 come from
-the review before design work, and rows R2-1 to R2-6 from a second review of
-the revised plan. Test names are runs of the testbench unless marked
-otherwise.
+the review before design work, rows R2-1 to R2-6 from a second review of the
+revised plan, and rows M-1 to M-4 from counterexamples of the protocol models
+(Plan, section Protocol models). Test names are runs of the testbench unless
+marked otherwise. A run marked as passing passes on the RTL at ``NUM_VC`` =
+4, 5 and 8 and in the sign-off bench at commit 67de036. Figures from the
+clock-tree trial rest on placement parasitics and the typical-only SRAM
+views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 30 28 18 10
+   :widths: 6 8 26 26 16 18
 
    * - ID
      - Severity
@@ -28,19 +32,21 @@ otherwise.
        sizes and margins.
      - ``workload`` (one VC, then all VCs), ``replay`` (no credit gained or
        lost over a replay of 128 flits)
-     - test planned
+     - passes: ``workload``, ``replay``
    * - DR-2
      - critical
      - Separate AND2, OR2 and AO22 stages with RVT buffers took about 225 ps
        at SS before the tree root, and the tree to the queue row added 210 to
        250 ps, against 350 ps. The north outputs then fail at about 400 ps of
        insertion.
-     - One AO222 level for rate and scan mux, LVT or SLVT root and trunk on
-       M5 and M6, stall gates in place of leaf buffers, and the insertion
-       budget in the Plan, section Clock trees.
-     - clock tree trial (flow run), latency from ``ck_txf`` and ``ck_txh`` at
+     - One AO222 level for rate and scan mux, the mux placed at the middle
+       of the CK_TX sinks, SLVT clock buffers, and the insertion budget in the
+       Plan, section Clock trees. The stall gates drive 1,241 to 1,832
+       flip-flops each and sit at trunk level, not in place of leaf buffers.
+     - clock-tree trial (flow run), latency from ``ck_txf`` and ``ck_txh`` at
        SS and north output slack in FULL
-     - run planned
+     - run: clock-tree trial (cts_trial), FULL met at 350.4 ps, HALF 357.7 ps,
+       7.7 ps over the limit, north slack +6.1 ps in FULL. Open.
    * - DR-3
      - major
      - Flits committed at grant and acks crossing in the shared mailbox held
@@ -50,19 +56,21 @@ otherwise.
      - Flits numbered at the header stage and counted in the window from
        then on, the ack on a dedicated Gray crossing, and a partner round
        trip of 125 flits at most.
-     - ``workload`` at that round trip (476 Gb/s), ``replay`` (NAK of the
-       oldest flit with the window full)
-     - test planned
+     - ``workload`` at that round trip, ``replay`` (NAK of the oldest flit
+       with the window full)
+     - passes: ``workload`` at 476.09 Gb/s, ``replay``
    * - DR-4
      - major
      - Slots 12 and 13 of a flit were granted in the cycle in which the
        header stage needed their VC, which gave either a path from the
        arbiter into the CRC trees or a wrong slot map.
-     - Grant queue of (VC, row) entries one flit deep, with queue reads
-       from its head a flit later in slot order.
-     - ``workload`` with two VCs alternating word by word, slot maps checked
-       against the word tags
-     - test planned
+     - Every unit granted and read before its header is built. Each word is
+       granted one cycle before its queue read, and the unit map is captured
+       when word 0 is aligned. A grant queue one flit deep was dropped because
+       a one-VC stream through it did not reach full rate.
+     - every run, with the slot map of each flit checked against the tags of
+       every word
+     - passes: all runs
    * - DR-5
      - major
      - A replayed flit carried a credit count of 100 after idle flits had
@@ -73,18 +81,20 @@ otherwise.
        partner.
      - ``replay`` (timer replay after idle flits, credit views do not move
        back and counters stay within their limits)
-     - test planned
+     - passes: ``replay``
    * - DR-6
      - major
      - After flit 10 was lost the partner NAKed it and each of flits 11 to
        137, and each NAK restarted the replay at flit 10, so progress fell to
        about one flit per round trip.
-     - One NAK per error at the partner. During a replay a NAK for a flit
-       not yet sent again is ignored, and a NAK for a flit already sent again
-       restarts the replay there.
-     - ``replay`` with a partner that NAKs each out-of-sequence flit, and the
-       protocol model with duplicate NAKs
-     - test planned
+     - One NAK per error at the partner. During a replay from flit ``s``, a
+       NAK for a flit already sent again restarts the replay there, and a NAK
+       for a flit not yet sent again or older than ``s`` is a late copy and
+       changes nothing. A replay ends at the newest flit that has left the pins
+       (M-4).
+     - ``replay`` (late copy, then a restart), and the ``link_messages``
+       model, which catches the late-NAK rule when it is dropped
+     - passes: ``replay``, ``link_messages`` model
    * - DR-7
      - major
      - The NAK crossed in the status mailbox, whose handshake takes about
@@ -94,7 +104,7 @@ otherwise.
        in the Plan, section NAK latency.
      - ``nak_latency`` (credit words on each CK_FAB cycle, NAKs at all phase
        offsets)
-     - test planned
+     - passes: ``nak_latency``, worst 9.05 CK_TX cycles
    * - DR-8
      - major
      - With scan flip-flops the ready registers cleared two CK_FAB edges
@@ -104,9 +114,11 @@ otherwise.
      - Non-scan asynchronous-clear reset synchronizers bypassed in scan
        mode, a link reset in each domain fed by both pins, a register reset,
        and asynchronously cleared handshake outputs.
-     - ``reset_fab``, ``reset_tx`` (each reset alone in mid-burst), and the
-       four-state reset simulation with the PHY clocks off
-     - test planned
+     - ``reset_fab``, ``reset_tx`` (each reset alone in mid-burst), the reset
+       unit bench (``cdc_reset``), and the four-state reset simulation with
+       the PHY clocks off
+     - passes: ``reset_fab``, ``reset_tx``. The four-state simulation is not
+       recorded.
    * - DR-9
      - major
      - At ``NUM_VC`` = 12 the 10-word partition made the wrapped Gray pointer
@@ -117,17 +129,21 @@ otherwise.
        VC count.
      - ``backpressure`` (queue wrap), ``config`` (illegal tags),
        ``workload`` (one VC), and the crossing check at ``NUM_VC`` = 6 and 12
-     - test planned
+     - passes: ``backpressure``, ``config``, ``workload``. The crossing check
+       has not run.
    * - DR-10
      - major
      - SRAM hold of 55 ps plus 8 ps uncertainty, against about 36 ps of
        clock-to-output at FF, needed the SRAM clocks to lead by about 33 ps
        at FF (about 60 ps at SS), which breaks the 80 ps skew limit.
-     - SRAM clocks balanced with the registers, and 2 to 3 delay cells on
-       each of the 1,744 SRAM inputs, counted in cells, area and path delay.
-     - clock tree trial (flow run), per-sink latency and skew at SS and FF
+     - SRAM clocks balanced with the registers, each SRAM clock pin on a
+       buffer of its own, and one HB4 delay cell on each SRAM input that
+       needs it, counted in cells, area and path delay.
+     - clock-tree trial (flow run), per-sink latency and skew at SS and FF
        with the SRAM pins, FF hold at the SRAM pins
-     - run planned
+     - run: clock-tree trial (cts_trial), SRAM pins +9 to +24 ps from the
+       register mean inside a skew of 46.1 ps, SRAM input hold closed at FF
+       with one HB4 on 633 inputs (estimate)
    * - DR-11
      - minor
      - A credit limit written after reset had no effect, because the
@@ -136,7 +152,7 @@ otherwise.
        to the credit counter.
      - ``config`` (write a limit L, send on VC 0 with no returns, L/4 words
        leave)
-     - test planned
+     - passes: ``config``
    * - DR-12
      - minor
      - Idle flits after a burst repeated the last cumulative ack, which was
@@ -144,7 +160,7 @@ otherwise.
      - An ack equal to the last one changes nothing, and only acks beyond
        the last numbered flit are counted.
      - ``acks`` (a burst, then 1,000 idle cycles, ``ACK_ERRORS`` stays 0)
-     - test planned
+     - passes: ``acks``
    * - DR-13
      - minor
      - Half a CK_TXF period is 470.6 ps and one AND2 at SS narrows a high
@@ -153,9 +169,10 @@ otherwise.
      - The rule is measured in zero-delay simulation with 1 ps resolution
        (half periods of 470 and 471 ps). Pulse width at the cells is left to
        the pulse-width check of sign-off.
-     - ``rate_switch`` (all CK_TX pulses over ten switches), and
-       ``clock_pulse`` (testbench of the clock mux)
-     - test planned
+     - ``rate_switch`` (all CK_TX pulses over ten switches), and the clock
+       pulse test (testbench of the clock mux)
+     - passes: ``rate_switch``, clock pulse test with a shortest high of
+       470 ps and low of 471 ps over 6,820 pulses
    * - R2-1
      - critical
      - A credit count carried by an idle flit that is lost is not sent again
@@ -164,7 +181,7 @@ otherwise.
      - Credit entries rotate through all VCs (Interface specification,
        section Header).
      - ``idle_credit``
-     - test planned
+     - passes: ``idle_credit``
    * - R2-2
      - critical
      - With 8-bit numbers an ack that frees a full window of 128 flits
@@ -173,25 +190,31 @@ otherwise.
      - 12-bit sequence and ack numbers, with the replay index taken from the
        low 7 bits.
      - ``idle_credit``, ``acks``
-     - test planned
+     - passes: ``idle_credit``, ``acks``
    * - R2-3
      - major
      - Credit and ack values in a header replayed long after it was built
        can be taken as new ones.
-     - 16-bit credit counts, 12-bit acks, and ``link_down`` after
-       ``REPLAY_LIMIT`` replays, which bounds the age of a replayed header
-       (Plan, section Replayed header age).
-     - ``replay``
-     - test planned
+     - 16-bit credit counts, 12-bit acks, and an age check that sets
+       ``link_down`` when the flits sent by the previous check, 2,048 CK_TX
+       cycles earlier, are still unacknowledged. That bounds the age of a
+       replayed header to 6,144 cycles (Plan, section Replayed header age).
+       ``REPLAY_LIMIT`` alone does not bound it (M-3).
+     - ``replay``, ``acks`` (the partner checks the age of the oldest
+       unacknowledged flit on every flit)
+     - passes: ``replay``, ``acks``
    * - R2-4
      - major
      - No mode and no simulation checked the timing of the clock mux
        enables.
-     - Enables left free in STA, the unselected clock stopped at the mux, and
-       each enable checked against its own clock at the AO222 inputs at SS
-       and FF.
-     - sign-off timing in FULL and HALF, clock gating checks
-     - run planned
+     - Enables left free in STA, the unselected clock cut at the mux with
+       ``set_disable_timing``, and each enable checked against its own clock
+       at the AO222 inputs with ``set_data_check`` and a multicycle of setup 1
+       and hold -1 (Plan, section Constraints).
+     - sign-off timing in FULL and HALF, the unit bench of the clock mux
+       (``cdc_tx_clock_mux``), and the clock pulse test
+     - handled in STA. Unit bench and clock pulse test pass. Sign-off timing
+       has not run.
    * - R2-5
      - major
      - A reset of one domain changed handshake outputs of the other domain
@@ -200,7 +223,7 @@ otherwise.
      - Each pin clears at once only the handshake outputs of its own side,
        and those of the other side through a synchronizer on a clock edge.
      - ``reset_fab``, ``reset_tx``
-     - test planned
+     - passes: ``reset_fab``, ``reset_tx``
    * - R2-6
      - major
      - The fabric port accepted words while the CK_TX half of the queues was
@@ -208,4 +231,40 @@ otherwise.
      - ``fab_in_ready`` held low until a synchronized copy of the CK_TX link
        reset shows release.
      - ``reset_tx`` with the PHY clock stopped
-     - test planned
+     - passes: ``reset_tx``
+   * - M-1
+     - major
+     - Outside a replay, a NAK naming a flit that was numbered but had not
+       yet left the pins was acted on, although that flit was not yet in the
+       replay buffer.
+     - Such a NAK changes nothing and is not counted (Interface
+       specification, section Transmission).
+     - model counterexample. The ``replay`` run sends late NAK copies during
+       a replay, but no run NAKs a flit that has not left the pins.
+     - model only
+   * - M-2
+     - major
+     - The replay timer ran while the only unacknowledged flits were
+       numbered but still held in the pipeline, so it could start a replay
+       with no sent flit to read.
+     - The timer runs only while a flit that has left the pins is
+       unacknowledged.
+     - model counterexample
+     - model only
+   * - M-3
+     - major
+     - Acks creeping forward by a flit or two between replays reset the count
+       of replays in a row, so ``REPLAY_LIMIT`` never set ``link_down`` and a
+       replayed header aged past half the range of its ack and slot counts.
+     - The age check of R2-3, which limits a stored flit to 6,144 CK_TX
+       cycles (1,536 flit times).
+     - ``link_messages`` counterexample, ``replay`` and ``acks``
+     - passes: ``replay``, ``acks``
+   * - M-4
+     - major
+     - A replay that ran to the last flit numbered reached flits still inside
+       the pipeline, whose rows in the replay buffer had not been written.
+     - A replay ends at the newest flit that has left the pins.
+     - model counterexample. The partner of every run fails a replayed flit
+       that it has not received before, but no run is aimed at this case.
+     - model only

@@ -3,10 +3,11 @@ Integration notes
 
 link_tx is delivered as one hard block for the transmit side of a switch port.
 Its north edge faces the PHY, its south edge the crossbar, and its west edge
-the paired receiver across the port. The outline is a 3:2 rectangle of about
-242.5 x 161.6 um (estimate until the first synthesis, derived in the Plan,
-section Floorplan). The block is placed in R0 with the north edge toward the
-PHY.
+the paired receiver across the port. It is delivered with ``NUM_VC`` = 5, so
+``fab_in_ready`` is 5 bits wide, and with 18 scan chains (``NUM_SCAN``). The
+outline is a 3:2 rectangle of 243.00 x 162.00 um in the first flow run at
+``NUM_VC`` = 5 (Plan, section Floorplan). The block is placed in R0 with the
+north edge toward the PHY.
 
 Clocks
 ------
@@ -36,10 +37,15 @@ Clocks
      - test clock, 100 MHz, shift only
 
 The clock trees start at the block pins, and their insertion delay (up to
-350 ps) is part of the block timing model. Both PHY clocks must run from a
-write to ``CONTROL.rate_half`` until the switch completes, because each clock
-drives the enable synchronizer of its own side of the mux. The clock that is
-not selected may be stopped at other times.
+350 ps) is part of the block timing model. In the clock-tree trial at
+``NUM_VC`` = 8 the CK_TX insertion reached 350.4 ps in FULL and 357.7 ps in
+HALF, and CK_FAB 186 ps (estimates). The HALF figure is over the limit, and
+the changes planned to recover it are given in the Plan, section Clock trees.
+
+Both PHY clocks must run from a write to ``CONTROL.rate_half`` until the
+switch completes, because each clock drives the enable synchronizer of its own
+side of the mux. The clock that is not selected may be stopped at other
+times.
 
 Port timing
 -----------
@@ -85,8 +91,9 @@ Port timing
 
 The south and west budgets count from the mean clock arrival at the port
 registers. The north budget counts from the clock edge at the block pin and
-is met at the block pins. The north edge should therefore abut the PHY, and
-any wire between the two must be allowed for by the top.
+is met at the block pins. In the clock-tree trial the north outputs met it by
+only 6.1 ps in FULL (estimate). The north edge should therefore abut the PHY,
+and any wire between the two must be allowed for by the top.
 
 Resets and link restart
 -----------------------
@@ -116,11 +123,19 @@ The block relies on the partner link for the following.
   word of that flit leaving the north pins (500 CK_TX cycles, about 470 ns at
   full rate). With a longer round trip the window fills and idle flits are
   sent (Plan, section Window).
-* A VC streaming alone at full rate needs about 145 flits of buffer at the far
+* A VC streaming alone at full rate needs about 144 flits of buffer at the far
   receiver (Plan, section Counter widths).
-* Both directions of the link run at the same rate. Software that changes
-  ``REPLAY_TIMEOUT`` or ``REPLAY_LIMIT`` must keep the limits of the Plan,
-  section Replayed header age.
+* Both directions of the link run at the same rate. The age bound of a
+  replayed header rests on it.
+
+Link management above the block must watch ``STATUS.link_down``. The bit is
+set after ``REPLAY_LIMIT`` replays in a row with no ack advance, and also when
+the flits sent by one age check are still unacknowledged at the next, 2,048
+CK_TX cycles later (Interface specification, section Transmission). Only a
+link reset clears it. Software that changes the replay registers must keep
+``REPLAY_TIMEOUT`` above 512 cycles, the round trip of a full window, and
+``(REPLAY_LIMIT + 1) x REPLAY_TIMEOUT`` below 6,144 cycles. The reset values
+(1,024 and 4) give 5,120.
 
 The paired receiver sends status words on any CK_FAB cycle, with no
 back-pressure. It sends kind 0 words with the acks, NAKs and freed slots of
@@ -146,6 +161,11 @@ The supply pins ``VDD`` and ``VSS`` are on M9. The static IR-drop limit of
 adds to it and must be budgeted at the top. The 16 SRAM macros account for
 52 mW. The standard-cell power comes from the workload run.
 
+Over the die of the first flow run at ``NUM_VC`` = 5 the free tracks are 1,266
+of 3,797. The block joins its M6 and M8 power straps with
+via stacks on the other tracks, with short M7 landings only, so no M7 strap
+crosses a free track.
+
 What the block needs from the top
 ---------------------------------
 
@@ -167,6 +187,8 @@ What the block needs from the top
      - ``st_valid`` and ``st_data`` from the paired receiver, on CK_FAB
    * - round trip
      - 125 flits at most, from the north pins to the west pins
+   * - link management
+     - ``STATUS.link_down`` watched, and the link reset after it
    * - placement
      - R0, north edge against the PHY, origin on the top M7 grid
    * - routing
@@ -175,8 +197,9 @@ What the block needs from the top
      - ``VDD`` and ``VSS`` to the M9 pins, within the top share of the IR
        drop
    * - test
-     - ``scan_mode`` low in operation, and ``ck_scan``, ``scan_en`` and the 16
+     - ``scan_mode`` low in operation, and ``ck_scan``, ``scan_en`` and the 18
        chains of ``scan_in`` and ``scan_out`` connected to the test controller
+       (4 on CK_FAB, 14 on CK_TX)
 
 Hand-off views
 --------------

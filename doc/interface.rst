@@ -224,7 +224,7 @@ Registers
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``link_down``, bit 1 ``rate_half_active``, bit 2 ``switching``, bit 3 ``replaying``
+     - bit 0 ``link_down`` (set by ``REPLAY_LIMIT`` or by the age check of section Transmission), bit 1 ``rate_half_active``, bit 2 ``switching``, bit 3 ``replaying``
    * - 0x10 + v
      - ``CREDIT_LIMIT[v]``
      - RW

@@ -18,9 +18,11 @@ Everything seen at the ports and registers is given in the Interface
 specification.
 
 The block is built flat in ASAP7 as one level (``link_tx``) with 16 SRAM
-macros and about 48,000 cells (estimate), and runs at 1.0625 GHz. Figures
-called estimates rest on the plan or on the typical-only SRAM models, and
-will be replaced by figures from the runs.
+macros, and runs at 1.0625 GHz. It is delivered with ``NUM_VC`` = 5, which
+synthesized to 47,661 cells (NUM_VC sizing run), nearest the planned 48,000.
+Figures marked as estimates rest on placement parasitics, on the typical-only
+SRAM views or on the plan itself. Every measured figure names the run that
+made it.
 
 Data flow
 ---------
@@ -35,18 +37,18 @@ Configuration requests are split off at the input registers and go to the
 register block.
 
 On CK_TX the arbiter grants at most one word per cycle, round robin among the
-VCs that have a queued word and at least 4 slots of credit. The header in
-word 0 carries the slot map of the whole flit, so grants are made one flit
-ahead into a grant queue of (VC, row) entries. Queue reads are issued from the
-head of that queue a flit later, in slot order. The packer places each word in
-two 32-byte units, builds the header, and the CRC and FEC are computed on the
-word stream. Each data flit is written into the replay buffer on its way to
-the output registers.
+VCs that have a queued word and at least 4 slots of credit. Each word is
+granted one cycle before its queue read is issued, and the packer places it
+in two 32-byte units. The header in word 0 carries the unit map of the whole
+flit. That map is captured when word 0 is aligned, by which time every unit of
+the flit has been granted and read. The header, the CRC and the FEC are then
+computed on the word stream, and each data flit is written into the replay
+buffer on its way to the output registers.
 
 The paired receiver reports on the status bus (CK_FAB) what the partner has
 acknowledged, NAKed and freed, and the values that our headers must carry for
 the reverse link. Credit returns and register values reach CK_TX through a
-mailbox. The ack and the NAK have dedicated crossings that never wait for the
+mailbox. The ack and the NAK have dedicated crossings that do not wait for the
 mailbox, because the NAK latency and the window budget cannot afford its
 handshake.
 
@@ -89,12 +91,13 @@ Units
        returns to CK_TX, counters and status bits back to CK_FAB)
    * - ``credit_arbiter``
      - CK_TX
-     - per-VC credit counters, eligibility flags, round-robin grant, grant
-       queue, queue read address
+     - per-VC credit counters, snapshot differences of the credit returns,
+       eligibility, round-robin grant
    * - ``flit_packer``
      - CK_TX
-     - slot alignment (4:1 rotation per 128-bit lane with a holding register),
-       header build, sequence numbers, credit entry rotation
+     - queue read address, skid register, slot alignment (4:1 rotation per
+       128-bit lane with a holding register), unit map, header build,
+       sequence numbers, idle flits, credit entry rotation
    * - ``crc64``
      - CK_TX
      - CRC-64 over bytes 0 to 239, one 512-bit word per cycle
@@ -103,8 +106,8 @@ Units
      - three interleaved GF(2^8) codes, two check bytes each
    * - ``replay_ctrl``
      - CK_TX
-     - window, ack and NAK handling, replay timer, replay read sequencing,
-       ``link_down``
+     - window, ack and NAK handling, replay timer, age check, replay read
+       sequencing, ``link_down``
    * - ``replay_buffer``
      - CK_TX
      - eight ``replay_ram`` wrappers of ``fakeram_256x128`` in two banks
@@ -121,60 +124,78 @@ Units
    * - ``fab_clock_root``
      - CK_FAB
      - scan mux at the CK_FAB root
-   * - ``reset_sync``, ``clock_gate``, ``sync_bit``
+   * - ``link_reset``, ``reset_sync``, ``clock_gate``, ``sync_bit``
      -
-     - wrappers for reset synchronizers, clock gates and synchronizers
+     - link resets of both domains, and wrappers for reset synchronizers,
+       clock gates and synchronizers
 
 Pipeline
 --------
 
-The arbiter loop (credit compare, grant, grant queue write) closes in one
-CK_TX cycle of 941 ps. It works from registered eligibility flags with
-look-ahead, so one VC can win on consecutive cycles, and the queue read
-address comes straight from a register. After the grant queue each stage
-takes one CK_TX cycle.
+The CK_TX pipeline is divided into three groups, each behind its own stall
+clock gate (``u_fetch_gate``, ``u_align_gate`` and ``u_frame_gate``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 14 86
 
-   * - Stage
-     - Work
-   * - 1
-     - queue read address from the head of the grant queue
-   * - 2
-     - queue read data at the SRAM outputs
-   * - 3
-     - slot alignment into 32-byte units
-   * - 4
-     - header build, CRC and FEC partial sums
-   * - 5
-     - CRC final
-   * - 6
-     - FEC final
-   * - 7
-     - replay write and output select
-   * - 8
-     - output register at the north pins
+   * - Group
+     - Stages
+   * - fetch
+     - arbiter grant, queue read address
+   * - align
+     - queue read data at the SRAM outputs, slot alignment
+   * - frame
+     - header stage to the output word, CRC and FEC included
+   * - ungated
+     - skid register, replay buffer and replay control, output registers at
+       the north pins
 
-The word stream has a fixed latency, so word 3 of a flit reaches stage 7
-after its CRC and FEC bytes are complete. Data or idle is decided at the
-header stage. A flit is idle when it has no payload unit, when 128 flits are
-outstanding, or after ``link_down``. Data flits take consecutive 12-bit
+The arbiter loop (credit compare, grant) closes in one CK_TX cycle of
+941 ps. A queued word is seen straight from the queue pointers rather than
+from a register, to save a cycle on the loop through the fabric. The credit
+return sums are formed two stages ahead, so the credit loop holds one adder
+and a multiplexer.
+
+The word stream has a fixed latency, so word 3 of a flit reaches the output
+select after its CRC and FEC bytes are complete. Data or idle is decided at
+the header stage. A flit is idle when it has no payload unit, when 128 flits
+are outstanding, or after ``link_down``. Data flits take consecutive 12-bit
 sequence numbers at that stage, and the replay index is the low 7 bits of the
 sequence number.
+
+Stalls
+^^^^^^
+
+The normal pipeline stands still during a replay and at a flit boundary
+under ``tx_hold`` (rate switch). Fetch stops one edge before align. The read
+already inside the queue SRAM when a stall starts is caught in one 512-bit
+skid register and handed to the align stage when the stall ends. When 128
+flits are outstanding, fetch and align stand still while the header stage
+sends idle flits, and the waiting data flit follows once the window opens.
+
+An earlier plan granted a whole flit ahead into a grant queue of (VC, row)
+entries. With the real pointer crossings a one-VC stream through that queue
+did not reach full rate, so grants are made one word at a time.
+
+Replay
+^^^^^^
 
 The replay buffer holds 128 flits in eight single-port 256x128 SRAMs, in two
 banks of four. Word ``w`` of flit ``s`` is written into bank ``w[0]`` at row
 ``{s[6:0], w[1]}``, and each 128-bit lane of the word goes to one macro of
-that bank. A flit ends with word 3 (bank 1) and a replay begins with word 0
-(bank 0), so the last write before a replay and the first replay read use
-different banks even in the same cycle.
+that bank. A word is written at the edge at which it enters the output
+register. The first replay read is issued at the edge at which word 3 (bank 1)
+enters, and reads word 0 (bank 0), so the last write before a replay and the
+first replay read use different banks.
 
 On a NAK or timer replay the flit in progress at the output finishes first.
-The normal pipeline is then stalled by its clock gates, with the next flit
-held in place, and the replay buffer feeds the output select with the stored
-words, CRC and FEC included. The replay rules are those of the Interface
+The replay buffer then feeds the output select with the stored words, CRC and
+FEC included. A replay runs from the flit named to the newest flit that has
+left the pins. Flits that are numbered but still inside the pipeline have not
+been written into the replay buffer, so a replay must not reach them. The
+replay timer runs only while a flit that has left the pins is unacknowledged,
+for the same reason. The replay rules are those of the Interface
 specification, section Transmission. ``replay_ctrl`` applies the rule for late
 NAKs because only it knows how far a replay has gone. ``status_in`` checks
 acks and NAKs against the last ack and a Gray-coded copy of the next sequence
@@ -241,12 +262,11 @@ Clock mux
 its enable, ``ck_txh`` with its enable, and ``ck_scan`` with ``scan_mode``. It
 is built from plain gates and flip-flops rather than integrated clock-gate
 cells, because OpenSTA passes no clock edge through an ASAP7 clock gate whose
-enable is held at 1. Each PHY clock has an enable synchronizer, clocked
-on the falling edge of that clock. An enable rises only after its
-synchronizer has seen the other enable low, so the old clock is stopped
-before the new one starts. Both enables are held low while ``scan_mode`` is
-high. CK_FAB has the same single-gate scan mux at its root
-(``fab_clock_root``).
+enable is held at 1. Each PHY clock has an enable synchronizer, clocked on the
+falling edge of that clock. An enable rises only after its synchronizer has
+seen the other enable low, so the old clock is stopped before the new one
+starts. Both enables are held low while ``scan_mode`` is high. CK_FAB has the
+same single-gate scan mux at its root (``fab_clock_root``).
 
 Each enable must change only while its own clock is low at the AO222 input.
 It is launched on the falling edge of that clock and must settle before the
@@ -254,57 +274,86 @@ next rising edge at the gate, which leaves half a period (470 ps for CK_TXF,
 941 ps for CK_TXH). The enable flip-flops are placed beside the gate to keep
 that path short.
 
+Constraints
+^^^^^^^^^^^
+
 In FULL and HALF both PHY clocks are defined on their ports and the enables
 are left free, so their timing stays visible. The clock that is not selected
-is stopped at its mux input, and it still clocks its enable synchronizer. Each
-enable is checked against its own clock at the AO222 inputs, for setup before
-the rising edge and hold past the falling edge, at SS and FF. CK_TXF and
-CK_TXH are logically exclusive behind the mux. Crossings between CK_FAB and
-CK_TX are bounded by a maximum delay that ignores clock latency, with hold not
-checked. The bound is the shorter period of the two clocks (941 ps with
-CK_TXF, 1,000 ps with CK_TXH). The enable crossings between CK_TXF and CK_TXH
-are bounded in the same way. No clock groups are set between the domains. In
-SHIFT, CK_SCAN is defined on ``ck_scan``, and the PHY clocks only where they
-reach the enable synchronizers.
+is cut at the mux with ``set_disable_timing`` (B1 to Y in FULL, A1 to Y in
+HALF, both in SHIFT). A clock-sense stop was tried first and let the stopped
+clock through as data. The unselected clock still clocks its own enable
+synchronizer.
 
-The mux makes no CK_TX pulse shorter than 470 ps. The testbench checks this
-in zero-delay simulation with 1 ps resolution on the CK_TX net, with CK_TXF
-given half periods of 470 and 471 ps. Pulse width at the cells is covered by
-the pulse-width check of sign-off.
+Each enable is checked against its own clock at the AO222 inputs with
+``set_data_check``, for setup before the rising edge and hold past the falling
+edge, at SS and FF. OpenSTA infers no clock gating check on an AO222, so the
+data checks stand in for one. Because the enables leave their synchronizers on
+the falling edge, the checks carry a multicycle of setup 1 and hold -1. The
+enable arcs to the mux output are disabled, so an enable does not reach the
+registers as a second clock. The multicycle is backed by the unit bench of the
+clock mux (``cdc_tx_clock_mux``) and by the clock pulse test, which saw no
+pulse under 470 ps with the enables changing only while their clock is low.
+
+CK_TXF and CK_TXH are logically exclusive behind the mux. They meet only at
+the enable synchronizers, and those paths are bounded by a maximum delay of
+941 ps that ignores clock latency, with hold not checked. Crossings between
+CK_FAB and CK_TX are bounded in the same way by the shorter period of the two
+clocks (941 ps with CK_TXF, 1,000 ps with CK_TXH). No clock groups are set
+between the domains. In SHIFT, CK_SCAN is defined on ``ck_scan``, and the PHY
+clocks only where they reach the enable synchronizers.
+
+The mux makes no CK_TX pulse shorter than 470 ps. The clock pulse test checks
+this in zero-delay simulation with 1 ps resolution on the CK_TX net, with
+CK_TXF given half periods of 470 and 471 ps. Pulse width at the cells is
+covered by the pulse-width check of sign-off.
 
 Clock trees
 ^^^^^^^^^^^
 
 The CK_TX insertion delay must be 350 ps or less at SS in both rates, mux
-included. The budget from the clock pin to a register is split as follows.
+included, and the skew of a domain 80 ps or less over all its sinks, SRAM
+clock pins included. The ``ck_txf`` and ``ck_txh`` pins are at the middle of
+the north edge. The mux is placed at the middle of the CK_TX sinks rather
+than at an edge, and every clock buffer is SLVT. Each SRAM clock pin hangs on
+a buffer of its own, so that its latency can be matched to the registers. One
+tree carries both rates, so hold at FF is repaired against both PHY clocks.
+
+In the clock-tree trial each of the three stall clock gates drove 1,241 to
+1,832 flip-flops through a subtree of its own of 4 to 5 levels. The gates
+therefore sit at trunk level, not in place of leaf buffers, and the tree is
+balanced by delay buffers of 40 to 60 ps ahead of the ungated registers. The
+split below compares the plan budget with the final run of the clock-tree
+trial (``NUM_VC`` = 8, FULL, SS, estimate from placement parasitics).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Budget at SS
-   * - port buffer
-     - 30 ps
-   * - mux
-     - 60 ps
-   * - trunk
-     - 120 ps
-   * - distribution
-     - 140 ps
-   * - total
+     - Budget
+     - Clock-tree trial, final run
+   * - port buffer and mux
+     - 90 ps
+     - about 119 ps, with no port buffer
+   * - balancing ahead of ungated registers
+     - none
+     - 40 to 60 ps
+   * - trunk and distribution
+     - 260 ps
+     - about 180 ps over 230 x 145 um
+   * - total, latest sink
      - 350 ps
+     - 350.4 ps (FULL), 357.7 ps (HALF)
 
-The CK_TX root is at the middle of the north edge. The root and trunk use LVT
-or SLVT buffers and are routed on M5 and M6, and the trunk reaches from the
-north edge to the queue row. The stall clock gates stand in place of leaf
-buffers. One tree carries both rates, so hold at FF is repaired against both
-PHY clocks. SRAM clock pins are balanced with the registers (the SRAMs hang
-on the register tree after CTS), so the skew limit of 80 ps holds over all
-sinks of a domain, SRAMs included.
+FULL is at the limit and HALF misses it by 7.7 ps. The margin is to be
+recovered by cloning the stall clock gates down to leaf clusters, so that no
+balancing delay is needed (about 50 ps), and by a port buffer on each PHY
+clock. The trial and its figures are in the run record "Clock-tree trial at
+NUM_VC 8".
 
 The CK_FAB root is at the middle of the south edge, and its tree covers the
 south band only. Its insertion delay must also be 350 ps or less, and its
-skew 80 ps or less.
+skew 80 ps or less. In the final trial run it reached 159 to 186 ps with a
+skew of 26.8 ps (estimate).
 
 Rate switch
 ^^^^^^^^^^^
@@ -315,17 +364,16 @@ progress to finish, drops ``tx_valid`` and turns off the enable of the old
 clock. The enable of the new clock rises once the old one is seen low. When
 the new clock runs, the hold is released and ``tx_valid`` rises on the next
 flit. The pipeline freezes in place, so no flit is numbered, granted or read
-while the switch is under way.
+while the switch is under way, and a replay pauses between flits.
 
 The switch must complete within 64 CK_TXH cycles (120.5 ns) of the register
-write. The worst case is a switch from HALF to FULL, budgeted below (plan
-estimate).
+write. The worst case is a switch from HALF to FULL, budgeted below.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Estimate
+     - Budget
    * - mailbox crossing to CK_TX (40 CK_FAB cycles at most)
      - 40 ns
    * - rest of the flit in progress (4 CK_TXH cycles)
@@ -339,8 +387,8 @@ estimate).
    * - total
      - 56 ns
 
-The rate-switch run makes ten switches under traffic and checks the pulse
-rule, the 64-cycle limit and that no flit is lost, repeated or reordered.
+The worst switch measured in the ``rate_switch`` run took 21.9 CK_TXH cycles
+(41 ns).
 
 Resets
 ------
@@ -377,8 +425,8 @@ specification, section Resets. It is built from three reset signals.
 Apart from the synchronizers, only the handshake outputs have asynchronous
 clears, and each pin clears at once only the outputs of its own side. The
 other side sees that pin through a synchronizer and clears its outputs on a
-clock edge. The rest of the logic
-uses synchronous resets, because the ASAP7 scan flip-flops have no reset pin.
+clock edge. The rest of the logic uses synchronous resets, because the ASAP7
+scan flip-flops have no reset pin.
 
 The CK_FAB link reset is released only after the CK_FAB side has seen the
 CK_TX link reset released. The CK_TX half of the queues is therefore out of
@@ -396,11 +444,11 @@ Outline
 
 The block is a 3:2 rectangle, with its wide edges north and south, at 52%
 starting utilization. Utilization counts macros and standard cells against the
-core area. The macro area is 13,480 um2 (eight 16.72 x 84.0 um replay SRAMs
-and eight 8.36 x 33.6 um queue register files).
-
-The standard-cell area below is an estimate that the first synthesis will
-replace. All sizes in this section follow from it.
+core area. The floorplan script takes the area of the netlist, divides it by
+0.52 for the core, and sets a die height of whole row pairs (0.54 um) plus a
+core margin of 1.08 um on each side, with the width at 1.5 times the height.
+The macro area is 13,483 um2 (eight 16.72 x 84.0 um replay SRAMs and eight
+8.36 x 33.6 um queue register files).
 
 .. list-table::
    :header-rows: 1
@@ -408,55 +456,54 @@ replace. All sizes in this section follow from it.
    * - Item
      - Value
      - Basis
-   * - standard-cell area
-     - 6,000 um2
-     - **estimate, to be replaced by the first synthesis figure**
-   * - core area
-     - 37,460 um2
-     - (13,480 + 6,000) / 0.52
-   * - core to die margin
-     - 2.16 um (eight rows)
-     - plan value
-   * - die
-     - 242.5 x 161.6 um
-     - 3:2, holding the core and its margin
+   * - standard-cell area, synthesis
+     - 6,278 um2
+     - synthesis report at ``NUM_VC`` = 5 (NUM_VC sizing run)
+   * - standard-cell area, floorplan
+     - 6,553 um2
+     - cell outlines as the floorplan script counts them (first flow run at
+       ``NUM_VC`` = 5, RTL of commit a972356)
    * - core
-     - 238.1 x 157.3 um
-     - die less the margins
+     - 240.84 x 159.84 um (38,496 um2)
+     - (6,553 + 13,483) / 0.52, to the nearest whole row pair
+   * - die
+     - 243.00 x 162.00 um
+     - core and margins, 52.0% starting utilization (same run)
 
-The floorplan script computes these from the synthesized area and snaps them
-to the placement grid (0.054 um sites, 0.27 um rows).
+The first placement at ``NUM_VC`` = 8 had a die of 247.05 x 164.70 um at 52.1%
+starting utilization.
 
 Bands
 ^^^^^
 
 The data flow runs from south to north, and the core is divided into bands
-in that order. The heights below are plan values at the estimated core size.
-The CK_FAB strip takes what remains when the core height changes.
+in that order. The macro rows are fixed in height, and the height left over
+is shared by the strips. The values below follow from the core of the table
+above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 22 16 62
 
    * - Band, north to south
      - Height
      - Contents
    * - north strip
-     - 10.8 um
+     - 17.01 um (40% of the height left)
      - output select, output registers, ``tx_valid``
    * - replay band
-     - 86.2 um
-     - replay SRAMs with 1.08 um halos, their channels, and the middle column
+     - 86.16 um (84.0 um SRAMs and 2.16 um below the north strip)
+     - replay SRAMs, their channels, and the middle column
        (``tx_clock_mux``, CRC, FEC, ``replay_ctrl``, ``rate_ctrl``)
    * - CK_TX strip
-     - 13.5 um
-     - credit arbiter, grant queue, queue read, slot alignment, header
+     - 10.38 um (the rest)
+     - credit arbiter, queue read, slot alignment, header
    * - queue band
-     - 35.8 um
-     - queue register files with 1.08 um halos, ``status_in`` at the west end,
-       mailboxes and crossings
+     - 33.6 um
+     - queue register files, ``status_in`` at the west end, mailboxes and
+       crossings
    * - CK_FAB strip
-     - 11.0 um
+     - 12.69 um (30% of the height left)
      - input registers, queue write, ``cfg_regs``
 
 Macro placement
@@ -466,19 +513,17 @@ All SRAMs have their signal pins on the west edge on M4 and obstruct M1 to M4.
 Each 128-bit lane (one slot of each word) has a pair of replay SRAMs, bank 0
 and bank 1, below its quarter of the north edge as far as the middle column
 allows, so replay data runs straight up to its output registers. Each pair is
-mirrored, with bank 0 in MY on the west, bank 1 in R0 on the east, and a 10 um
+mirrored, with bank 0 in MY on the west, bank 1 in R0 on the east, and a 12 um
 channel between their pin edges. The channel holds the hold delay cells, the
 SRAM write registers and the read select of that lane.
 
-Lanes 0 and 1 are placed from the west edge of the core and lanes 3 and 2
-from the east edge, 2.16 um from the core edge and 2.16 um apart. A pair is
-43.4 um wide, so at the estimated size the middle column is about 56 um wide.
+Lanes 0 and 1 sit flush with the west edge of the core and lanes 3 and 2 with
+the east edge. A pair is 45.44 um wide, so the middle column is 59.1 um wide.
 It lies below the clock pins and holds the logic that sees all four lanes.
 
-The eight queue register files form one row in the queue band, all in R0.
-Register file ``v`` holds bits ``64v+63`` to ``64v`` of each word and is
-centred under its eighth of the south edge, in line with its slice of
-``fab_in_data``. The space west of each register file is its pin channel.
+The eight queue register files form one row in the queue band, all in R0,
+centred on the core with a 12 um pin channel west of each. Register file ``v``
+holds bits ``64v+63`` to ``64v`` of each word.
 
 Pins
 ^^^^
@@ -490,23 +535,26 @@ Pins
      - Ports
      - Layer
    * - north
-     - ``tx_data`` (bit 0 at the west end), ``tx_valid``, ``ck_txf`` and
-       ``ck_txh`` at the middle
+     - ``tx_data`` (each 128-bit lane over its replay SRAM pair, bit 0 at the
+       west end), ``tx_valid``, ``ck_txf`` and ``ck_txh`` at the middle
      - M5
    * - south
-     - ``fab_in_*`` (data bit 0 at the west end), ``cfg_rsp_*``, ``ck_fab`` at
-       the middle
+     - ``fab_in_data`` (bit 0 at the west end, spread on both sides of the
+       middle), ``fab_in_valid``, ``fab_in_vc``, ``fab_in_cfg`` and
+       ``ck_fab`` at the middle, ``cfg_rsp_*``, ``fab_in_cfg_ready`` and
+       ``fab_in_ready`` at the west end
      - M5
    * - west
-     - ``st_valid``, ``st_data``, in the south part next to ``status_in``
+     - ``st_valid``, ``st_data``, over the south band next to ``status_in``
      - M4
    * - east
      - ``rst_fab_n``, ``rst_tx_n``, ``ck_scan``, ``scan_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - M4
 
-The north edge has 515 pins over about 240 um (a pitch of about 0.47 um, or
-ten M5 tracks). The south edge has 561 pins at about 0.43 um.
+At ``NUM_VC`` = 5 the north edge has 515 pins and the south edge 558. Over the
+die width of 243.00 um that is an average pitch of about 0.47 um on the north
+edge (ten M5 tracks) and 0.44 um on the south edge.
 
 Routing layers
 ^^^^^^^^^^^^^^
@@ -515,22 +563,23 @@ Signals are routed on M1 to M7, and M8 and M9 carry only power. The top
 reserves every third M7 track over the block for its crossbar buses. The M7
 tracks are vertical at x = 0.016 + 0.064k um from the die origin, and the
 tracks with k divisible by 3 are covered by routing blockages placed by the
-floorplan script over the whole die height. That leaves the block about 2,480
-of the 3,720 M7 tracks over the core width.
+floorplan script over the whole die height. The first flow run at
+``NUM_VC`` = 5 blocked 1,266 of 3,797 tracks, and the first placement at
+``NUM_VC`` = 8 blocked 1,287 of 3,860.
 
 Over the SRAMs only M5 to M7 are free, so the vertical buses cross the replay
-band on M5 and on the free M7 tracks. Each lane carries 128 data bits north
-under a quarter of about 60 um, which has about 1,240 M5 tracks (less the
-power straps) and 620 free M7 tracks.
+band on M5 and on the free M7 tracks.
 
 Power grid
 ^^^^^^^^^^
 
 The grid has M1 and M2 rails along the rows, M5 and M6 straps over the whole
 core (over the macros too, down to their M4 power pins), and M8 and M9
-straps. M7 is used only where the grid joins M6 to M8, and those pieces sit
-on the tracks left to the block, clear of the reserved ones. The supply pins
-(``VDD``, ``VSS``) are on M9.
+straps. Continuous M7 straps would form a wall across every vertical route,
+so M6 is joined to M8 by stacks of VIA67 and VIA78 every 1.08 um. Each stack
+sits on an M7 track that is not reserved for the top, with an M7 landing just
+long enough for the minimum area of the layer. The supply pins (``VDD``,
+``VSS``) are on M9.
 
 Static IR drop must be 2.5% or less on each rail, inside the block. The
 analysis takes 4 mW for each 256x128 SRAM and 2.5 mW for each 128x64 register
@@ -597,11 +646,11 @@ the range.
    * - credit count in status words and headers
      - 16
      - 12 bits would cover the 1,792 slots of a round trip. The extra bits
-       keep a replayed header of the largest age below inside the half range
-       of 32,768 slots.
+       keep a replayed header of the largest age inside the half range of
+       32,768 slots (see Replayed header age).
    * - NAK count
      - 8
-     - only tells a new NAK from the last one (see Replayed header age)
+     - only tells a new NAK from the last one
    * - ``CREDIT_LIMIT``
      - 12
      - up to 4,095 slots, above the 1,792 of a round trip
@@ -612,60 +661,70 @@ the range.
 A credit is spent at the grant, about 2 flits before the flit is numbered.
 It comes back after the ack round trip plus up to ``NUM_VC``/2 flits of header
 rotation at the partner and up to 40 CK_FAB cycles (about 11 flits) in the
-mailbox. A VC streaming alone at full rate therefore needs about 145 flits
-(2,030 slots) of partner buffer at ``NUM_VC`` = 8 (estimate). The reset value
-of ``CREDIT_LIMIT`` (2,048 slots, 146 flits) covers it with little to spare.
+mailbox. A VC streaming alone at full rate therefore needs about 144 flits
+(about 2,010 slots) of partner buffer at ``NUM_VC`` = 5 (estimate). The reset
+value of ``CREDIT_LIMIT`` (2,048 slots, 146 flits) covers it with little to
+spare.
 
 Replayed header age
 ^^^^^^^^^^^^^^^^^^^
 
 A replayed header carries the values from when it was first built, and its
 receiver ignores them only while they lag the newest values by less than half
-the field range. The age of a replayed header is bounded as follows. The acks
-of older flits arrive within one round trip (512 CK_TX cycles) of the flit
-being sent. After the last ack advance, the timer starts a replay within
-``REPLAY_TIMEOUT``, and each further replay within ``REPLAY_TIMEOUT`` of the one
-before, until ``link_down`` stops replays after ``REPLAY_LIMIT`` of them. The
-last replay sends the flit within another 512 cycles. A header is therefore
-replayed at an age of at most ``REPLAY_LIMIT`` x ``REPLAY_TIMEOUT`` + 1,024
-CK_TX cycles, which is 9,216 cycles (2,304 flit times) with the reset values.
+the field range. ``REPLAY_LIMIT`` alone bounds nothing, because an ack that
+creeps forward by a flit or two between replays resets the count of replays
+in a row. The age is therefore bounded by a check of its own. Every 2,048
+CK_TX cycles the flits that had left the pins by the previous check must be
+acknowledged, or ``link_down`` is set. No stored flit is then replayed more
+than 6,144 cycles (1,536 flit times) after it was built (Interface
+specification, section Transmission).
 
-In that time the reverse link frees at most 14 slots per flit time, so a
-credit count lags by at most 32,256 slots, inside the half range of 32,768. To
-keep this, the product ``REPLAY_LIMIT`` x ``REPLAY_TIMEOUT`` must not exceed
-8,192 cycles, its value after reset. The bound assumes that both directions of
-the link run at the same rate. It does not cover a link that loses a flit in
-each replay while the ack still advances by a flit or two each time, which can
-age a header further. That case is left to link management above the block.
+With both directions of the link at the same rate, that age gives the
+following margins.
 
-An ack in a replayed header can lag by up to 2,304 flits, more than its half
-range of 2,048. An ack that lags by more than 2,048 flits is dropped and
-counted as an ack error at the partner. It would be applied only if it
-appeared to advance by 128 or less, which needs a lag of 3,968 flits. A NAK
-count appears to advance only if 128 or more NAKs were issued during the
-header's age. Such a NAK names a flit that the partner has since had
-acknowledged, so it is dropped and counted as a NAK error instead of starting
-a replay.
+.. list-table::
+   :header-rows: 1
 
-``REPLAY_TIMEOUT`` must also exceed the round trip of 512 CK_TX cycles, or the
+   * - Field
+     - Largest lag
+     - Half range
+   * - ack (12 bits)
+     - 1,536 flits
+     - 2,048
+   * - slot count (16 bits, 14 slots a flit)
+     - 21,504 slots
+     - 32,768
+   * - NAK count (8 bits)
+     - not bounded
+     - 128
+
+The NAK count is not covered. After more than 127 NAKs in that time an old
+count can read as new, and the NAK it carries names a flit that the partner
+still holds unacknowledged or has since freed. At worst that starts a needless
+replay, or the NAK is dropped and counted in ``NAK_ERRORS``.
+
+``REPLAY_TIMEOUT`` must exceed the round trip of 512 CK_TX cycles, or the
 timer replays flits whose acks are still on the way. The reset value of 1,024
-cycles gives a factor of two.
+cycles gives a factor of two. For timer replays to run their course before
+the age check ends the link, ``(REPLAY_LIMIT + 1) x REPLAY_TIMEOUT`` must stay
+below 6,144 cycles. The reset values (4 and 1,024) give 5,120.
 
 Window
 ^^^^^^
 
 A flit is numbered at the header stage about 5 CK_TX cycles before its first
 word reaches the north pins. Its ack takes about 5 cycles from the west pins
-to the window. Those 10 cycles (2.5 flits) come out of the 128-flit window, so
-full-rate data flows without idle flits only if the partner round trip, from
-the north pins back to the west pins, stays within 125 flits.
+to the window (estimates). Those 10 cycles (2.5 flits) come out of the
+128-flit window, so full-rate data flows without idle flits only if the
+partner round trip, from the north pins back to the west pins, stays within
+125 flits.
 
 NAK latency
 ^^^^^^^^^^^
 
 A NAK at the west pins must put the first replayed word on the north pins
 within 10 CK_TX cycles, plus the rest of a flit in progress. The budget at
-full rate is given below (estimate).
+full rate is given below.
 
 .. list-table::
    :header-rows: 1
@@ -690,7 +749,8 @@ full rate is given below (estimate).
      - 8.2
 
 At half rate the CK_FAB part takes fewer CK_TX cycles, so the budget holds
-there too.
+there too. The worst latency measured in the ``nak_latency`` run was 9.05
+CK_TX cycles.
 
 Throughput
 ^^^^^^^^^^
@@ -702,17 +762,21 @@ so the queue must supply 7 units per 4 cycles (0.875 words per CK_TX cycle).
 The fabric side takes one word per CK_FAB cycle (512 Gb/s) and the queue read
 side one word per CK_TX cycle, so neither limits the rate. Idle flits are
 sent only when no VC can be served, when the window is full, or after
-``link_down``.
+``link_down``. The ``workload`` run measured 476.09 Gb/s and the
+``workload_half`` run 238.04 Gb/s.
 
 VC count
 ^^^^^^^^
 
-``NUM_VC`` is 8 in the delivered design, and 4 to 16 are accepted.
-``DEPTH`` is the largest power of two not above 128 / ``NUM_VC``, so each
-pointer has a power-of-two range and a Gray pointer changes one bit per step.
-Rows above ``NUM_VC`` x ``DEPTH`` are unused. ``NUM_VC`` changes the per-VC
-logic and the partition depth, not the datapath, and throughput does not
-change with it.
+``NUM_VC`` is 5 in the delivered design, and 4 to 16 are accepted. Each VC
+adds about 1,800 cells (its credit counter and return arithmetic, queue
+pointers and their crossings, and stored slot counts), and 5 came nearest the
+planned 48,000 cells in the NUM_VC sizing run. ``DEPTH`` is the largest power
+of two not above 128 / ``NUM_VC``, so each pointer has a power-of-two range and
+a Gray pointer changes one bit per step. Rows above ``NUM_VC`` x ``DEPTH`` are
+unused, which at 5 VCs leaves 48 of the 128 rows empty. ``NUM_VC`` changes the
+per-VC logic and the partition depth, not the datapath, and throughput does
+not change with it.
 
 .. list-table::
    :header-rows: 1
@@ -737,17 +801,16 @@ change with it.
 The loop from the read of a row to its rewrite is about 10 words of a one-VC
 stream (estimate), so an 8-word partition lets a lone VC reach only about 75%
 of full rate. Several VCs together reach full rate at any ``NUM_VC``.
-``NUM_VC`` stays at 8 or below unless the cell count calls for more.
 
 SRAM hold
 ^^^^^^^^^
 
 The SRAM models have a typical view only, so their timing is derated by 10%
-and all figures here are estimates. The inputs need 55 ps of hold (50 ps
+and every figure here is an estimate. The inputs need 55 ps of hold (50 ps
 derated) plus 8 ps of uncertainty, against about 36 ps of clock-to-output from
 a register at FF. Skewing the SRAM clocks to cover the difference would break
 the 80 ps skew limit, so the SRAM clocks are balanced with the registers and
-2 to 3 delay cells are placed on each SRAM input.
+the SRAM inputs are given delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -764,8 +827,11 @@ the 80 ps skew limit, so the SRAM clocks are balanced with the registers and
      - 1,744
 
 The write masks of the register files are tied high and need no repair. The
-3,500 to 5,200 delay cells are counted in the cell count and area, and their
-delay at SS is counted in the paths into the SRAMs.
+plan allowed 2 to 3 delay cells on each input. With each SRAM clock pin on a
+buffer of its own, the clock-tree trial closed SRAM input hold at FF with one
+HB4 cell on 100 to 633 inputs, the SRAM pins staying inside the 80 ps skew.
+The delay cells are counted in the cell count and area, and their delay at SS
+is counted in the paths into the SRAMs.
 
 North output timing
 ^^^^^^^^^^^^^^^^^^^
@@ -775,33 +841,152 @@ period after the clock edge at the block clock pin. In FULL that is 565 ps,
 less 28 ps of uncertainty, which leaves 537 ps. Up to 350 ps of that is clock
 insertion, so about 187 ps remain for clock-to-output and the wire to the pin.
 In HALF the same count leaves 1,129 - 56 - 350 = 723 ps. The output registers
-are therefore placed in the north strip next to their pins and are clocked at
-the early end of the CK_TX skew window.
+are therefore placed in the north strip next to their pins and must be
+clocked at the early end of the CK_TX skew window. In the final run of the
+clock-tree trial they sat at the mean instead, and the slack was +6.1 ps in
+FULL and +535 ps in HALF (estimate).
 
 Scan
 ----
 
 Flip-flops are replaced by ASAP7 scan flip-flops and stitched by location
-into 16 chains (``NUM_SCAN``), about 400 flip-flops each (estimate). A chain
-holds flip-flops of one domain only, so no lockup latches are needed.
-``scan_en`` also drives the scan enable of the stall clock gates, so gated
-flip-flops shift.
+into 18 chains (``NUM_SCAN``). A chain holds flip-flops of one domain only, so
+no lockup latches are needed. ``scan_en`` also drives the scan enable of the
+stall clock gates, so gated flip-flops shift.
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
      - Chains
-     - Basis
-   * - CK_TX
-     - 12
-     - estimate, set by the flip-flop count after synthesis
+     - Flip-flops per chain
    * - CK_FAB
      - 4
-     - estimate, set by the flip-flop count after synthesis
+     - 384 to 385
+   * - CK_TX
+     - 14
+     - 420 to 421
+
+The lengths are those of the scan stitch in the first flow run at
+``NUM_VC`` = 5 (RTL of commit a972356), 7,420 scan flip-flops in all.
 
 The following flip-flops are not scanned: those of ``tx_clock_mux``, the
 reset synchronizers, and the asynchronously cleared handshake registers
 (``fab_in_ready``, ``fab_in_cfg_ready``, ``cfg_rsp_valid``, ``tx_valid``). The
 SRAMs are not in the chains. The scan shift simulation runs through all
 chains.
+
+Verification
+------------
+
+Testbench
+^^^^^^^^^
+
+The self-checking testbench drives the fabric and status ports and plays the
+partner link, whose model receives every flit, checks headers, CRC and FEC,
+and checks the slot map of every flit against the tags of its words. It has
+12 runs, all of which pass on the RTL at ``NUM_VC`` = 4, 5 and 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``workload``, ``workload_half``
+     - one VC alone, then all VCs, at full and half rate, payload rate
+   * - ``replay``
+     - lost and corrupted flits, NAK of the oldest flit with the window full,
+       late NAK copies, timer replay, ``link_down``
+   * - ``rate_switch``
+     - ten switches under traffic, pulse rule, 64-cycle limit, no flit lost,
+       repeated or reordered
+   * - ``reset_fab``, ``reset_tx``
+     - each reset alone in mid-burst, PHY clock stopped
+   * - ``config``
+     - registers, credit limit writes, illegal tags
+   * - ``backpressure``
+     - queue wrap under back-pressure
+   * - ``nak_latency``
+     - credit words on every CK_FAB cycle, NAKs at all phase offsets
+   * - ``acks``
+     - repeated acks after a burst, ack errors
+   * - ``idle_credit``
+     - credit counts carried by lost idle flits
+   * - ``vectors``
+     - CRC, FEC and flit functions of the testbench against the vectors of
+       the reference model
+
+The sign-off bench at commit 67de036 gave the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench runs
+     - 18 of 18 pass
+   * - coverage
+     - 99.56% of lines, 97.26% of branches
+   * - mutants killed
+     - 27 of 30 and 17 of 20
+   * - payload rate, full and half
+     - 476.09 and 238.04 Gb/s
+   * - worst NAK latency
+     - 9.05 CK_TX cycles (limit 10 plus the flit in progress)
+   * - worst rate switch
+     - 21.9 CK_TXH cycles (limit 64)
+   * - clock pulse test (10 switches, 6,820 pulses)
+     - shortest high 470 ps, shortest low 471 ps
+
+The surviving mutants change either scan alone (``scan_mode_n`` at the CK_FAB
+root) or only timing that has no specified bound: the ``wr_gray`` reset one
+cycle later, the phase of the mailbox handshake, the first credit snapshot one
+cycle later, the start of ``tx_settle``, and ``rate_half_active`` during a
+switch.
+
+Unit benches (``make unit``) check the fabric side and the crossings
+(``cdc_*`` and ``fab_*``) and the CK_TX pipeline (``tx_*``). Each of them is
+seen to fail on faults planted for it.
+
+Protocol models
+^^^^^^^^^^^^^^^
+
+Two Murphi models check the link protocol exhaustively (``make model``,
+outside CI). Both are scaled down, with the window kept below half the
+sequence range as in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 20 22
+
+   * - Model
+     - Scope and scaling
+     - Properties
+     - Result
+   * - ``link_messages``
+     - transmitter, forward link, receiver and status path. Sequence numbers
+       modulo 8 for 4,096, window 2 for 128, NAK count modulo 4, freed count
+       modulo 6, one VC with a limit of 2 words.
+     - every unacknowledged flit keeps its row, receiver never ahead, credit
+       neither lost nor made, link can always drain
+     - 4,877,624 states in 175 s
+   * - ``tx_pipeline``
+     - header stage, stage registers, replay buffer and replay control.
+       Sequence numbers modulo 16, window 4. Queue read, read data and
+       alignment are folded into a grant queue.
+     - every unacknowledged flit that has left keeps its row, every replay
+       ends
+     - 21,596 states in 5 s
+
+A model with two VCs ran past five minutes, so one VC is modelled. Neither
+model covers ``REPLAY_LIMIT``, ``link_down`` or the merging of NAKs in
+``nak_sync``. Two planted faults, a window one larger and the late-NAK rule
+dropped, were each caught.
+
+The models found four faults in the earlier rules, and each fix went into the
+Interface specification. A NAK naming a flit that is numbered but not yet sent
+now changes nothing. The replay timer runs only while a flit that has left the
+pins is unacknowledged. A replay ends at the newest flit that has left the
+pins, not at the last flit numbered. The age of a stored flit is bounded by
+its own check (see Replayed header age).

@@ -39,3 +39,55 @@ that check.
      -
      - 45,834 to 52,940
      - 19,521 to 20,488
+   * - clock-tree trial run 1, ``NUM_VC`` = 8, mux on the south edge
+       (cts_trial)
+     - 8124f1b
+     - clock tree and hold repair
+     - -12.6 / -12.6
+     - -22.3
+     - -27.5 (after repair)
+     -
+     -
+     - 59,989 (legalizer count)
+     - 22,415
+   * - clock-tree trial run 2, ``NUM_VC`` = 8, mux at the sinks' middle
+       (cts_trial)
+     - 8124f1b
+     - clock tree and hold repair
+     - -4.5 / -3.0
+     - -19.0
+     - -23.1 (after repair)
+     -
+     -
+     - 59,129 (legalizer count)
+     - 22,335
+   * - clock-tree trial final run, ``NUM_VC`` = 8 (cts_trial)
+     - 8124f1b
+     - clock tree and hold repair
+     - -20.6 / -20.6
+     - -577.6
+     - -19.7 (after repair)
+     -
+     -
+     - 59,128 (legalizer count)
+     - 22,359
+   * - first placement, ``NUM_VC`` = 5 (runs/placed.png)
+     - a972356
+     - global placement and repair
+     - +2.0 / +2.0
+     - 0
+     - -8.0 (no repair)
+     -
+     -
+     - 50,731 (taps aside)
+     - 21,086
+   * - clock-tree trial, ``NUM_VC`` = 5 (cts_trial, cts_num_vc5_clocks.txt)
+     - a972356
+     - clock tree and hold repair
+     - -32.6 / -12.8
+     - -307.6
+     - +1.4 / +0.7 / -94.0 (FULL, HALF, SHIFT)
+     -
+     -
+     -
+     - 21,625

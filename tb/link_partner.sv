@@ -991,7 +991,7 @@ module link_partner #(
     endcase
   endfunction
 
-  // helpers for the tests
+  // test functions
   function automatic void nak_flit(input int seq);
     nak_issued = (nak_issued + 1) & 255;
     nak_schedule.push_back('{due: $realtime, count: nak_issued, seq: seq});
