@@ -91,3 +91,13 @@ that check.
      -
      -
      - 21,625
+   * - global-route trial, ``NUM_VC`` = 5 (global_route_trial)
+     - 3000ffc
+     - global route, no repair
+     - -66.5 (both corners)
+     - -5,325.0
+     - -22.4
+     - 0
+     -
+     -
+     -

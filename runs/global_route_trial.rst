@@ -1,0 +1,26 @@
+Global-route trial at NUM_VC 5
+==============================
+
+The global-route stage (``make grt``, ``flow/5_1_global_route.tcl``) was run
+once on the clock-tree database of the ``NUM_VC`` = 5 trial, with signals on
+M2 to M7, clocks on M4 to M7 and a layer adjustment of 0.25. It decided that
+routing resources are not the limit. The reserved M7 tracks are blockages of
+the floorplan, so the M7 capacity below is what is left after them::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              684489        208855           30.51%             0 /  0 /  0
+    M3              892893        316873           35.49%             0 /  0 /  0
+    M4              688257        135095           19.63%             0 /  0 /  0
+    M5              803025        109305           13.61%             0 /  0 /  0
+    M6              640607        107015           16.71%             0 /  0 /  0
+    M7              455554          1181            0.26%             0 /  0 /  0
+    Total          4164825        878324           21.09%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 596836 um
+
+With global-route parasitics the worst setup slack is -66.5 ps and the total
+-5,325.0 ps, against -32.6 ps and -307.6 ps with the placement estimates of
+the clock-tree stage, and the worst hold slack is -22.4 ps. The stage runs no
+repair, so these figures show what timing repair after global routing has to
+recover. The paths behind them have not been read yet.
+
+Not run: detailed routing, and timing repair after global routing.
