@@ -1,16 +1,18 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export TMPDIR ?= /tmp
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 SIGNOFF_CONFIG := signoff/link_tx.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test unit bench mutants early ci signoff model clean
+.PHONY: all test unit bench mutants early ci model picture clean
 
 all: place
 
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 test:
 	python3 -m pytest -q tests
@@ -26,6 +28,15 @@ mutants:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# placement picture for the README, from the placed database
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+
+picture: $(PLACED_ODB)
+	mkdir -p build/picture
+	echo "read_db $(PLACED_ODB); write_def build/picture/placed.def" | openroad -exit -no_splash
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/placed.def runs/placed.png $(PICTURE_LEFS)
 
 ci:
 	bash scripts/ci.sh

@@ -32,6 +32,9 @@ step clock_pulse bash tests/run_clock_pulse.sh
 step flow_place make place
 step signoff_early make early
 step floorplan_rules make check-floorplan
+step scan_shift make scan-shift
+step four_state make four-state
+step slvt_share make slvt-share
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

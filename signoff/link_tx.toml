@@ -55,3 +55,70 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps DFFHQN for SDFH and stitches the chains by location after global placement"
+
+
+# clock-domain crossings (NUM_VC 5), checked with signoff --only crossings
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fab_n", "rst_tx_n"]
+to = ["u_link_reset.fab_seen", "u_link_reset.tx_seen", "u_link_reset.tx_released"]
+modes = ["FULL", "HALF"]
+reason = "release flags cleared at once by either pin, not a reset chain. when the clear lifts, tx_released's input is low (tx_seen is cleared with it); fab_seen and tx_seen can take a high input only while their own side is in reset, and are read only by their own hold term, a sync_bit into the other clock, or tx_released, which tx_link_rst holds low meanwhile"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_tx_n"]
+to = ["u_tx_clock_mux.u_select"]
+modes = ["FULL", "HALF"]
+reason = "mux select cleared through u_clear; the same clear holds both enables low, so CK_TX has no edge until two source clock edges after the release, and its input select_half is low while tx_link_rst is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n", "rst_tx_n"]
+modes = ["FULL", "HALF"]
+reason = "each pin clears its own two-stage reset synchronizer and the other side's capture flop, which only a sync_bit reads; rst_tx_n also clears the clock mux's two-flop enable synchronizers. each is released on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vc_queue.wr_gray", "u_vc_queue.rd_gray", "u_ack_sync.ack_gray", "u_ack_sync.next_gray", "u_nak_sync.nak_gray", "u_nak_sync.seen_gray"]
+reason = "registered gray pointers and counts, one sync_bit per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mailbox.forward_request", "u_mailbox.forward_acknowledge", "u_mailbox.return_request", "u_mailbox.return_acknowledge"]
+reason = "toggle request and acknowledge of the two mailbox handshakes, one sync_bit each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_reset.fab_seen", "u_link_reset.tx_released"]
+reason = "reset release flags, one sync_bit each into the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_clock_mux.u_full_sync_stage2", "u_tx_clock_mux.u_half_sync_stage2"]
+gated_by = ["u_tx_clock_mux.u_select"]
+reason = "glitch-free clock mux: each enable goes into rate_ctrl's sync_bit and, as the interlock, into the other clock's two-flop enable synchronizer together with the mux select"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mailbox.forward_held"]
+to = ["u_mailbox.forward_tx"]
+reason = "held forward record, loaded only when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mailbox.return_held"]
+to = ["u_mailbox.return_fab"]
+reason = "held return record, loaded only when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_nak_sync.nak_seq"]
+reason = "held NAK sequence, used only with nak_valid from the synchronized NAK count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_clock_mux.u_select"]
+gated_by = ["u_tx_clock_mux.u_full_sync_stage2", "u_tx_clock_mux.u_half_sync_stage2"]
+reason = "glitch-free clock mux: the select goes into each source clock's two-flop enable synchronizer, interlocked with the other clock's enable"

@@ -33,7 +33,7 @@ been run in part (`--only` and `--early`). Every open item is listed in
 | CK_TX insertion delay at SS, mux included | 350 ps or less | 361.5 ps FULL, 367.1 ps HALF, missed | clock-tree trial, commit a972356 |
 | CK_FAB insertion delay at SS | 350 ps or less | 203.2 ps | clock-tree trial, commit a972356 |
 | Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 64.4 ps, CK_FAB 50.6 ps | clock-tree trial, commit a972356 |
-| SLVT share of cells | 32% or less | 5.0% after placement (taps aside) | `make place`, commit a972356 |
+| SLVT share of cells | 32% or less | 5.0% after placement, 8.2% after the clock tree | `make slvt-share`, commit a972356 |
 | Static IR drop per rail | 2.5% or less | not run | |
 | Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest, 22.0 cycles worst | `tests/run_clock_pulse.sh`, bench `rate_switch`, commit 3000ffc |
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 9.05 cycles worst | bench `nak_latency`, commit 67de036 |
@@ -68,9 +68,11 @@ and the `signoff` command, which is the project's sign-off. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench, coverage and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database and the floorplan and scan rules |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench, coverage and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database, the floorplan and scan rules, and the own checks below |
 | `make place` | synthesis through global placement and repair, one database per stage under `build/flow` |
 | `make cts cts-report` | the clock-tree stage and the insertion and skew table for FULL and HALF at SS and FF |
+| `make scan-shift four-state slvt-share` | own checks: a shift through every scan chain of the placed netlist, a four-state simulation of each reset, the SLVT share |
+| `make picture` | the placement picture above, from the placed database |
 | `make model` | the Murphi protocol models (outside CI, about three minutes) |
 
 A stage is redone only when the content of its inputs changes. `build/`
