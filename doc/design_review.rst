@@ -117,8 +117,9 @@ views, so they are estimates.
      - ``reset_fab``, ``reset_tx`` (each reset alone in mid-burst), the reset
        unit bench (``cdc_reset``), and the four-state reset simulation with
        the PHY clocks off
-     - passes: ``reset_fab``, ``reset_tx``. The four-state simulation is not
-       recorded.
+     - passes: ``reset_fab``, ``reset_tx``, ``cdc_reset``, and the four-state
+       simulation (``make four-state``, commit 499360f), in which no control
+       output is unknown after each reset, also with the PHY clocks stopped.
    * - DR-9
      - major
      - At ``NUM_VC`` = 12 the 10-word partition made the wrapped Gray pointer
@@ -129,8 +130,10 @@ views, so they are estimates.
        VC count.
      - ``backpressure`` (queue wrap), ``config`` (illegal tags),
        ``workload`` (one VC), and the crossing check at ``NUM_VC`` = 6 and 12
-     - passes: ``backpressure``, ``config``, ``workload``. The crossing check
-       has not run.
+     - passes: ``backpressure``, ``config``, ``workload``, and the unit bench
+       ``cdc_queue`` at ``NUM_VC`` 6, 8 and 12 (every Gray register moves one
+       bit at a time, the queues wrap). The sign-off crossing check has run at
+       ``NUM_VC`` = 5 only.
    * - DR-10
      - major
      - SRAM hold of 55 ps plus 8 ps uncertainty, against about 36 ps of

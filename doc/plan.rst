@@ -873,8 +873,10 @@ The lengths are those of the scan stitch in the first flow run at
 The following flip-flops are not scanned: those of ``tx_clock_mux``, the
 reset synchronizers, and the asynchronously cleared handshake registers
 (``fab_in_ready``, ``fab_in_cfg_ready``, ``cfg_rsp_valid``, ``tx_valid``). The
-SRAMs are not in the chains. The scan shift simulation runs through all
-chains.
+SRAMs are not in the chains. The scan shift simulation (``make
+scan-shift``) shifts a walking one and a random pattern through all 18 chains
+of the placed netlist and passes at commit 499360f. Chains of odd length come
+out inverted, because the scan flip-flops have only an inverted output.
 
 Verification
 ------------

@@ -68,7 +68,7 @@ and the `signoff` command, which is the project's sign-off. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench, coverage and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database, the floorplan and scan rules, and the own checks below |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database, the floorplan and scan rules, and the own checks below |
 | `make place` | synthesis through global placement and repair, one database per stage under `build/flow` |
 | `make cts cts-report` | the clock-tree stage and the insertion and skew table for FULL and HALF at SS and FF |
 | `make scan-shift four-state slvt-share` | own checks: a shift through every scan chain of the placed netlist, a four-state simulation of each reset, the SLVT share |
