@@ -34,9 +34,9 @@ is checked at a gate that sits at trunk level, so it gets an early clock
 while its logic is launched from late leaves; cloning the gates down to leaf
 clusters moves its check to leaf latency. The CRC partial sums and the credit
 return arithmetic, which met by 2 to 8 ps after placement, lose about 60 ps
-to real wire lengths across the CRC and FEC block between the replay
-halves; splitting their XOR trees one stage further, or placing that block
-more tightly, are the RTL and floorplan options. The CK_FAB miss is the NAK
+when global-route parasitics replace the placement estimates. The nets behind
+that loss have not been read yet; splitting the XOR trees one stage further
+and placing that block more tightly are the RTL and floorplan options. The CK_FAB miss is the NAK
 capture into ``nak_sync``.
 
 Not run: detailed routing, and timing repair after global routing.
