@@ -45,8 +45,9 @@ views, so they are estimates.
        flip-flops each and sit at trunk level, not in place of leaf buffers.
      - clock-tree trial (flow run), latency from ``ck_txf`` and ``ck_txh`` at
        SS and north output slack in FULL
-     - run: clock-tree trial (cts_trial), FULL met at 350.4 ps, HALF 357.7 ps,
-       7.7 ps over the limit, north slack +6.1 ps in FULL. Open.
+     - run: clock-tree trial (cts_trial). At ``NUM_VC`` = 8, 350.4 ps FULL
+       and 357.7 ps HALF; at the delivered ``NUM_VC`` = 5, 361.5 ps and
+       367.1 ps, north slack -6.0 ps in FULL. Open.
    * - DR-3
      - major
      - Flits committed at grant and acks crossing in the shared mailbox held
@@ -216,8 +217,10 @@ views, so they are estimates.
        and hold -1 (Plan, section Constraints).
      - sign-off timing in FULL and HALF, the unit bench of the clock mux
        (``cdc_tx_clock_mux``), and the clock pulse test
-     - handled in STA. Unit bench and clock pulse test pass. Sign-off timing
-       has not run.
+     - handled in STA. Unit bench and clock pulse test pass, and the pulse
+       test asserts that each enable changes only while its clock is low (seen
+       to fail when an enable flop took the true clock). Sign-off timing has
+       not run.
    * - R2-5
      - major
      - A reset of one domain changed handshake outputs of the other domain
