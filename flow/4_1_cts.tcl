@@ -65,6 +65,69 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins off the tree: [llength $sram_clock_pins]"
 
+# stall clock gates at leaf level
+# Each stall gate clocked 1,200 to 1,800 flip-flops from trunk level, so the tree put 40 to
+# 60 ps of balancing delay ahead of the ungated registers. The gate is replaced by copies on
+# the same enables and clock, one beside each group of about 128 flip-flops, taken in
+# columns by x and then rows by y.
+set cluster_size 128
+set clones 0
+foreach gate {u_fetch_gate u_align_gate u_frame_gate} {
+  set icg [$block findInst $gate.g_x2.u_icg]
+  set gated [[$icg findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set count [llength $sinks]
+  set columns [expr {max(1, round(sqrt(double($count) / $cluster_size)))}]
+  set by_x [lsort -integer -index 1 $sinks]
+  set index 0
+  for {set column 0} {$column < $columns} {incr column} {
+    set column_sinks [lrange $by_x [expr {$count * $column / $columns}] \
+      [expr {$count * ($column + 1) / $columns - 1}]]
+    set column_sinks [lsort -integer -index 2 $column_sinks]
+    set column_count [llength $column_sinks]
+    set rows [expr {max(1, round(double($column_count) / $cluster_size))}]
+    for {set row 0} {$row < $rows} {incr row} {
+      set cluster [lrange $column_sinks [expr {$column_count * $row / $rows}] \
+        [expr {$column_count * ($row + 1) / $rows - 1}]]
+      set clone [odb::dbInst_create $block [$icg getMaster] ${gate}_leaf_$index]
+      foreach iterm [$icg getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne $gated} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block ${gate}_leaf_clock_$index]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $cluster {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $clone setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      $clone setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "$gate: $count flip-flops on $index copies"
+  incr clones $index
+  odb::dbInst_destroy $icg
+  odb::dbNet_destroy $gated
+}
+puts "stall gate copies: $clones"
+detailed_placement
+
 proc cell_names {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
