@@ -185,3 +185,55 @@ The smaller design did not give a smaller tree. CK_TX skew grew by 18 ps,
 which moved the latest sink past the limit in both rates and took the north
 outputs negative. The cause has not been traced yet. The fixes listed above apply unchanged. In SHIFT 4,087
 sinks behind the stall gates were left untimed by OpenSTA.
+
+Stall gates at leaf level
+-------------------------
+
+The rerun at ``NUM_VC`` = 5 showed the balancing delay behind the three stall
+clock gates as the largest part of the CK_TX insertion over the limit, and the
+global-route trial showed the fetch gate's enable as the worst path. The tree
+stage of commit 24fa166 therefore replaces each gate, before the tree is
+built, by copies on the same enable and clock, one beside each group of about
+128 flip-flops (6 fetch, 12 align and 16 frame copies, 114 to 134 flip-flops
+each). The run used the placed database of a972356 and took 14 minutes 53
+seconds on 8 threads. ``cts_leaf_gates_clocks.txt`` has the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps, SS unless marked)
+     - gates at trunk level
+     - gates at leaf level
+   * - CK_TX FULL, min to max (skew)
+     - 297.0 to 361.5 (64.4)
+     - 281.5 to 333.1 (51.6)
+   * - CK_TX HALF, max
+     - 367.1
+     - 333.1
+   * - setup WNS / TNS, FULL
+     - -32.6 / -307.6
+     - -20.5 / -35.2
+   * - setup WNS / TNS, HALF
+     - -12.8 / -145.9
+     - +3.6 / 0.0
+   * - north ``tx_*`` setup slack, FULL
+     - -6.0
+     - +0.6
+   * - hold WNS at FF, FULL
+     - +1.4
+     - -22.1
+   * - clock buffers (dummy-load inverters)
+     - 557 (376)
+     - 1,039 (529)
+   * - hold cells added
+     - 2,912
+     - 3,184
+
+Insertion now meets 350 ps in FULL. The HALF figures equal the FULL ones to
+0.1 ps, where the earlier runs put HALF 5.7 ps later; this has not been
+traced, so the HALF insertion is not taken as met. The tree builder still put
+three to four buffer levels under each copy, which is where the extra clock
+buffers come from. Hold repair stopped with RSZ-0064 at -32.3 ps, and four
+scan inputs fail at FF (``u_flit_packer.align_word[87]/SI`` at -22.1 ps and
+three ``u_tx_output.tx_data`` inputs at -1 to -6 ps). Not checked in this run:
+HALF at FF, SHIFT, and the enable paths after global routing.

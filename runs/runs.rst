@@ -101,3 +101,13 @@ that check.
      -
      -
      -
+   * - clock-tree trial, stall gates at leaf level (cts_trial, cts_leaf_gates_clocks.txt)
+     - 24fa166 (placed database of a972356)
+     - clock tree and hold repair
+     - -20.5 / +3.6
+     - -35.2
+     - -22.1 (FULL)
+     -
+     -
+     -
+     -

@@ -28,21 +28,22 @@ been run in part (`--only` and `--early`). Every open item is listed in
 | Payload throughput, full rate | 476 Gb/s | 476.09 Gb/s | bench `workload`, commit 67de036 |
 | Payload throughput, half rate | 238 Gb/s | 238.04 Gb/s | bench `workload_half`, commit 67de036 |
 | Setup at SS, FULL and HALF, after placement (ideal clocks) | met | +2.0 ps and +2.0 ps | `make place-report`, commit a972356 |
-| Setup at SS, FULL and HALF, after the clock tree | met | -32.6 ps and -12.8 ps, missed | clock-tree trial, commit a972356 (`make cts cts-report`) |
-| Hold at FF, FULL, HALF, SHIFT | met | +1.4, +0.7, -94.0 ps, SHIFT missed | clock-tree trial, commit a972356 |
-| CK_TX insertion delay at SS, mux included | 350 ps or less | 361.5 ps FULL, 367.1 ps HALF, missed | clock-tree trial, commit a972356 |
-| CK_FAB insertion delay at SS | 350 ps or less | 203.2 ps | clock-tree trial, commit a972356 |
-| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 64.4 ps, CK_FAB 50.6 ps | clock-tree trial, commit a972356 |
-| SLVT share of cells | 32% or less | 5.0% after placement, 8.2% after the clock tree | `make slvt-share`, commit a972356 |
+| Setup at SS, FULL and HALF, after the clock tree | met | -20.5 ps FULL, missed; +3.6 ps HALF | clock-tree trial with leaf-level stall gates, commit 24fa166 |
+| Hold at FF, FULL, HALF, SHIFT | met | FULL -22.1 ps, missed; HALF +0.7 and SHIFT -94.0 ps in the run before | clock-tree trials, commits 24fa166 and a972356 |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 333.1 ps FULL; HALF reads the same, not yet explained, so still open | clock-tree trial, commit 24fa166 |
+| CK_FAB insertion delay at SS | 350 ps or less | 203.4 ps | clock-tree trial, commit 24fa166 |
+| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 51.6 ps, CK_FAB 50.9 ps | clock-tree trial, commit 24fa166 |
+| SLVT share of cells | 32% or less | 5.0% after placement, 8.2% after the clock tree | `make slvt-share` on the databases of commit a972356 |
 | Static IR drop per rail | 2.5% or less | not run | |
 | Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest, 22.0 cycles worst | `tests/run_clock_pulse.sh`, bench `rate_switch`, commit 3000ffc |
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 9.05 cycles worst | bench `nak_latency`, commit 67de036 |
-| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/cts_trial.rst (placed database, no routing yet) | clock-tree trials, commits 8124f1b and a972356 |
+| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/cts_trial.rst (placed database, no routing yet) | clock-tree trials, commits 8124f1b, a972356 and 24fa166 |
 
 The clock-tree figures come from a trial on the placed database and rest on
 placement parasitics and the typical-only SRAM views, so they are estimates.
-An earlier trial at `NUM_VC` = 8 (commit 8124f1b) reached 350.4 ps of CK_TX
-insertion in FULL and 46 ps of skew; runs/cts_trial.rst compares the two. The design is flat, so flat timing across a
+runs/cts_trial.rst compares the trials at `NUM_VC` = 8 and 5, and the
+last one, in which the stall clock gates are cloned down to groups of about
+128 flip-flops. The design is flat, so flat timing across a
 hierarchy does not apply.
 
 ## Documents
