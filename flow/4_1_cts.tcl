@@ -224,6 +224,7 @@ foreach entry $sram_clock_pins {
 # legal tree
 detailed_placement
 global_connect
+write_db [file rootname $::env(FLOW_OUTPUT)]_tree.odb
 
 # constraints with the tree
 set ::clock_tree_built 1
@@ -257,6 +258,12 @@ proc report_sram_hold {srams} {
 }
 
 # timing repair
+# The copies of each stall gate share its enable net, which now spans the die, so the
+# nets are buffered before setup is judged.
+set before [cell_names]
+repair_design -slew_margin 10 -cap_margin 10
+puts "design repair cells: [new_cells $before]"
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_sram_hold $srams
 # The delay cells carry xp in their names and fall under the platform's list.
