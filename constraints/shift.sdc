@@ -36,3 +36,16 @@ set_max_delay -ignore_clock_latency 941 -from [get_clocks {CK_TXF CK_TXH}] -to [
 # synchronized, so no hold requirement
 set_false_path -hold -from [get_clocks CK_SCAN] -to [get_clocks {CK_TXF CK_TXH}]
 set_false_path -hold -from [get_clocks {CK_TXF CK_TXH}] -to [get_clocks CK_SCAN]
+
+# functional data inputs of the scan flops
+# With scan_en held at 1 the SDFH cells store !SI whatever D is (next_state
+# (!D*!SE)+(!D*!SI)+(SE*!SI) in the cell's Liberty, read from QN), so D is never captured
+# while shifting. The cell also carries an unconditional hold check on D, which would
+# time the functional paths, the clock-domain crossings among them, between trees that
+# differ by 150 ps. Only that hold check is cut, and only on scan flops; SI, the SRAM
+# pins and every non-scan register stay timed. Before the flow swaps in the scan flops
+# the netlist has none, and nothing is cut.
+set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+if {[llength $scan_data]} {
+  set_false_path -hold -to $scan_data
+}
