@@ -15,7 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(RTL_FILES),RTL_FILES='$(abspath $(RTL_FILES))')
 
 FLOW_SOURCES = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
-FLOW_SDC = $(wildcard constraints/*.sdc)
+# the stages read the FULL constraints and the files that they source
+FLOW_SDC = $(filter-out constraints/half.sdc constraints/shift.sdc,$(wildcard constraints/*.sdc))
 SYNTH_NETLIST = $(FLOW_DIR)/results/1_2_yosys.v
 PLACED_ODB = $(FLOW_DIR)/3_3_repair.odb
 
@@ -99,3 +100,49 @@ $(eval $(call openroad_stage,5_1_global_route,$(FLOW_DIR)/4_1_cts.odb,$(FLOW_SDC
 
 .PHONY: grt
 grt: $(FLOW_DIR)/5_1_global_route.odb
+
+$(eval $(call openroad_stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb))
+
+.PHONY: route final gds
+route: $(FLOW_DIR)/5_2_detail_route.odb
+
+# final database, DEF and netlist in final/, where sign-off reads them
+FINAL_DIR = $(FLOW_DIR)/final
+FINAL_ODB = $(FINAL_DIR)/6_final.odb
+FINAL_GDS = $(FINAL_DIR)/6_final.gds
+
+$(FLOW_DIR)/stamps/6_1_final: $(FLOW_DIR)/5_2_detail_route.odb flow/6_1_final.tcl flow/load.tcl flow/config.mk FORCE
+	$(content_hash)
+
+$(FINAL_ODB): $(FLOW_DIR)/stamps/6_1_final
+	$(call stage,6_1_final,$(FLOW_DIR)/5_2_detail_route.odb,$@)
+
+final: $(FINAL_ODB)
+
+# GDS streamed from the final DEF by the platform's KLayout script, which finds the
+# LEFs relative to the DEF's folder
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) RESULTS_DIR=$(CURDIR)/$(FINAL_DIR) do-gds
+
+gds: $(FINAL_GDS)
+
+# insertion and skew of both domains from the routed database, with extracted wires
+FINAL_CLOCK_REPORTS = full:slow full:fast half:slow half:fast
+
+.PHONY: clocks-final
+clocks-final: $(FINAL_ODB)
+	mkdir -p $(FINAL_DIR)/reports
+	for run in $(FINAL_CLOCK_REPORTS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=final_clocks_$${mode}_$$corner \
+	    REPORTS_DIR=$(CURDIR)/$(FINAL_DIR)/reports \
+	    FLOW_INPUT=$(CURDIR)/$< FLOW_MODE=$$mode FLOW_CORNER=$$corner || exit 1; \
+	done
+	cd $(FINAL_DIR)/reports && cat $(foreach run,$(FINAL_CLOCK_REPORTS),clocks_$(subst :,_,$(run)).txt) >clocks.txt
+
+# any script on any database, with the flow's settings, for reading results
+# (make flow-run SCRIPT=path.tcl INPUT=path.odb)
+.PHONY: flow-run
+flow-run:
+	$(ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT))) \
+	  FLOW_INPUT=$(abspath $(INPUT))
