@@ -11,9 +11,25 @@ set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layers {M5 M6}
-estimate_parasitics -placement
 set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  # routed database: parasitics extracted from its wires
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(REPORTS_DIR) clocks_${mode}_$corner.spef]
+  write_spef $spef
+  read_spef $spef
+} else {
+  set_wire_rc -clock -layers {M5 M6}
+  estimate_parasitics -placement
+}
 
 # slack
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
