@@ -6,7 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG := signoff/link_tx.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test unit bench mutants early ci model picture clean
+.PHONY: all test unit bench mutants early ci model picture clean signoff
 
 all: place
 
@@ -40,6 +40,10 @@ picture: $(PLACED_ODB)
 
 ci:
 	bash scripts/ci.sh
+
+# every result from the sources to GDS, then the sign-off command and the own checks
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/*
