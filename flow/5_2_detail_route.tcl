@@ -17,9 +17,9 @@ global_connect
 
 # The router takes the layers of the global routes: signals M2 to M7, clocks M4 to M7.
 set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
   -save_guide_updates -drc_report_iter_step 10 -verbose 1
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.log

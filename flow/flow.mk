@@ -111,11 +111,27 @@ FINAL_DIR = $(FLOW_DIR)/final
 FINAL_ODB = $(FINAL_DIR)/6_final.odb
 FINAL_GDS = $(FINAL_DIR)/6_final.gds
 
-$(FLOW_DIR)/stamps/6_1_final: $(FLOW_DIR)/5_2_detail_route.odb flow/6_1_final.tcl flow/load.tcl flow/config.mk FORCE
+# timing repair on the routed database, FULL and then SHIFT
+define eco_stage
+$(FLOW_DIR)/stamps/$(1): $(2) flow/5_3_eco.tcl flow/load.tcl flow/config.mk $(FLOW_SDC) constraints/$(3).sdc FORCE
+	$$(content_hash)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
+	$$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/5_3_eco.tcl RUN_LOG_NAME_STEM=$(1) FLOW_MODE=$(3) \
+	  FLOW_INPUT=$(CURDIR)/$(2) FLOW_OUTPUT=$(CURDIR)/$$@
+endef
+
+$(eval $(call eco_stage,5_3_eco_full,$(FLOW_DIR)/5_2_detail_route.odb,full))
+$(eval $(call eco_stage,5_4_eco_shift,$(FLOW_DIR)/5_3_eco_full.odb,shift))
+
+.PHONY: eco
+eco: $(FLOW_DIR)/5_4_eco_shift.odb
+
+$(FLOW_DIR)/stamps/6_1_final: $(FLOW_DIR)/5_4_eco_shift.odb flow/6_1_final.tcl flow/load.tcl flow/config.mk FORCE
 	$(content_hash)
 
 $(FINAL_ODB): $(FLOW_DIR)/stamps/6_1_final
-	$(call stage,6_1_final,$(FLOW_DIR)/5_2_detail_route.odb,$@)
+	$(call stage,6_1_final,$(FLOW_DIR)/5_4_eco_shift.odb,$@)
 
 final: $(FINAL_ODB)
 
