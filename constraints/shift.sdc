@@ -47,5 +47,6 @@ set_false_path -hold -from [get_clocks {CK_TXF CK_TXH}] -to [get_clocks CK_SCAN]
 # the netlist has none, and nothing is cut.
 set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 if {[llength $scan_data]} {
+  # D is not captured while scan_en is 1, so its hold check is cut; SI stays timed
   set_false_path -hold -to $scan_data
 }
