@@ -6,7 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG := signoff/link_tx.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test unit bench mutants early ci model picture clean signoff
+.PHONY: all test unit bench mutants early ci model picture routed-picture clean signoff
 
 all: place
 
@@ -37,6 +37,10 @@ picture: $(PLACED_ODB)
 	mkdir -p build/picture
 	echo "read_db $(PLACED_ODB); write_def build/picture/placed.def" | openroad -exit -no_splash
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/placed.def runs/placed.png $(PICTURE_LEFS)
+
+# routed picture from the final GDS
+routed-picture: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/routed_picture.py $(FINAL_GDS) runs/routed.png
 
 ci:
 	bash scripts/ci.sh

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 read_libraries
 read_db $::env(FLOW_INPUT)
@@ -7,6 +8,9 @@ check_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
+
+# a buffer at every port pin
+buffer_ports_at_pins
 
 # slew, capacitance and fanout at both corners, then setup at the slow corner
 repair_design -slew_margin 10 -cap_margin 10

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # One round of timing repair on the routed database, in one mode: full repairs setup and
 # then hold with both PHY clocks and scan_en free; shift repairs hold at the tester ports
@@ -51,36 +52,8 @@ remove_fillers
 global_route -start_incremental
 
 if {$mode eq "full"} {
-  # port buffers
-  # Every port that switches gets a buffer of its own at the pin. buffer_ports leaves out
-  # clock inputs and inputs under case analysis, so those get one here. A port that
-  # already drives one delay cell of hold repair counts as buffered.
-  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-  set port_buffers 0
-  foreach port [get_ports -filter "direction == input"] {
-    set name [get_full_name $port]
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [regexp {^(BUF|INV|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      continue
-    }
-    set cell [expr {$name in {ck_fab ck_txf ck_txh ck_scan} ? "BUFx16f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_buffer_$port_buffers]
-    set buffered [odb::dbNet_create $block port_buffer_net_$port_buffers]
-    $buffered setSigType [$net getSigType]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    set box [$bterm getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-  }
-  puts "input ports buffered by hand: $port_buffers"
+  # port buffers, for a database placed before the placement stage added them
+  buffer_ports_at_pins
 
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
   unset_disable_timing -from B1 -to Y [get_cells u_tx_clock_mux.u_mux]

@@ -45,7 +45,7 @@ stage = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
 	FLOW_INPUT=$(CURDIR)/$(2) FLOW_OUTPUT=$(CURDIR)/$(3)
 
 define openroad_stage
-$(FLOW_DIR)/stamps/$(1): $(2) flow/$(1).tcl flow/load.tcl flow/config.mk $(3) FORCE
+$(FLOW_DIR)/stamps/$(1): $(2) flow/$(1).tcl flow/load.tcl flow/port_buffers.tcl flow/config.mk $(3) FORCE
 	$$(content_hash)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
@@ -113,7 +113,7 @@ FINAL_GDS = $(FINAL_DIR)/6_final.gds
 
 # timing repair on the routed database, FULL and then SHIFT
 define eco_stage
-$(FLOW_DIR)/stamps/$(1): $(2) flow/5_3_eco.tcl flow/load.tcl flow/config.mk $(FLOW_SDC) constraints/$(3).sdc FORCE
+$(FLOW_DIR)/stamps/$(1): $(2) flow/5_3_eco.tcl flow/load.tcl flow/port_buffers.tcl flow/config.mk $(FLOW_SDC) constraints/$(3).sdc FORCE
 	$$(content_hash)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)

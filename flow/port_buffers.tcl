@@ -1,0 +1,43 @@
+# Give every signal port a buffer of its own at the pin: a port that already drives or is
+# driven by a single buffer, inverter or delay cell is left as it is, so a second call
+# adds nothing. Clock inputs get a BUFx16f, everything else a BUFx4.
+proc buffer_ports_at_pins {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|INV|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set name [$bterm getName]
+    set cell [expr {$name in {ck_fab ck_txf ck_txh ck_scan} ? "BUFx16f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] port_buffer_$name]
+    set inner [odb::dbNet_create $block port_buffer_net_$name]
+    $inner setSigType [$net getSigType]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "port buffers: $added"
+}

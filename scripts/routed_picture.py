@@ -1,0 +1,43 @@
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# usage: routed_picture.py GDS PNG
+# draws the routing layers of the final GDS, lower metals lighter
+
+source = sys.argv[1]
+picture = sys.argv[2]
+
+# ASAP7 GDS layer numbers
+layers = [
+    ("M2", 20, 0xc8c8c8),
+    ("M3", 30, 0x9ecae1),
+    ("M4", 40, 0x74c476),
+    ("M5", 50, 0xfd8d3c),
+    ("M6", 60, 0xde2d26),
+    ("M7", 70, 0x756bb1),
+    ("M8", 80, 0x404040),
+    ("M9", 90, 0x202020),
+]
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.load_layout(source, True)
+view.max_hier()
+view.clear_layers()
+for name, number, colour in layers:
+    props = lay.LayerPropertiesNode()
+    props.source = f"{number}/0@{index + 1}"
+    props.fill_color = colour
+    props.frame_color = colour
+    props.dither_pattern = 0 if name in ("M8", "M9") else 1
+    props.transparent = name in ("M8", "M9")
+    props.width = 0
+    props.name = name
+    view.insert_layer(view.end_layers(), props)
+view.zoom_fit()
+view.save_image(picture, 1600, 1100)
+print(f"wrote {picture}")
