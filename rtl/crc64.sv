@@ -3,7 +3,6 @@ module crc64 (
   input  logic         rst,
 
   input  logic [511:0] header_word,
-  input  logic [1:0]   header_index,
 
   input  logic [511:0] frame_word,
   input  logic         frame_valid,
@@ -49,9 +48,11 @@ module crc64 (
     end
   endfunction
 
-  // partial sum at the header stage; word 3 is covered only up to byte 239
-  logic [511:0] covered;
-  logic [63:0]  word_sum;
+  // partial sums at the header stage, one for each 128-bit lane. they are added in the next
+  // stage, which has the slack, so that the XOR trees behind the header mux stay shallow.
+  logic [3:0][63:0] word_sum;
+  logic [3:0][63:0] lane_sum;
+
   logic [63:0]  partial;
   logic [63:0]  state;
   logic [63:0]  state_shifted;
@@ -59,15 +60,15 @@ module crc64 (
   logic [63:0]  final_partial;
   logic [63:0]  first_state;
 
-  assign covered = (header_index == 2'd3) ? {128'd0, header_word[383:0]} : header_word;
-
   for (genvar i = 0; i < 64; i++) begin : g_bit
     localparam logic [511:0] WORD_ROW = word_row(i);
     localparam logic [63:0]  SHIFT_512_ROW = state_row(i, 512, 1'b0);
     localparam logic [63:0]  SHIFT_384_ROW = state_row(i, 384, 1'b0);
     localparam logic [63:0]  UNSHIFT_128_ROW = state_row(i, 128, 1'b1);
 
-    assign word_sum[i] = ^(WORD_ROW & covered);
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign word_sum[lane][i] = ^(WORD_ROW[128*lane +: 128] & header_word[128*lane +: 128]);
+    end
     assign state_shifted[i] = ^(SHIFT_512_ROW & state);
     assign final_state[i] = ^(SHIFT_384_ROW & state);
     assign final_partial[i] = ^(UNSHIFT_128_ROW & partial);
@@ -75,8 +76,11 @@ module crc64 (
   end
 
   always_ff @(posedge clk) begin
-    partial <= word_sum;
+    lane_sum <= word_sum;
   end
+
+  // word 3 is covered only up to byte 239, so its last lane is left out
+  assign partial = lane_sum[0] ^ lane_sum[1] ^ lane_sum[2] ^ ((frame_index == 2'd3) ? 64'd0 : lane_sum[3]);
 
   // running state and final value
   logic [63:0] state_next;

@@ -53,13 +53,23 @@ module credit_arbiter #(
 
   always_ff @(posedge clk_fetch) begin
     for (int v = 0; v < NUM_VC; v++) begin
-      logic [15:0] returned;
-      returned = credit_return[v] - last_return[v];
+      logic [15:0] count;
+      logic [15:0] last_count;
+      logic [12:0] returned_low;
+      logic [3:0]  returned_high;
+      logic        clamped;
+      // the return is clamped to 4096 when its top four bits, less the borrow of the low twelve,
+      // are not zero. that test runs beside the low subtraction rather than after a full one.
+      count = credit_return[v];
+      last_count = last_return[v];
+      returned_low = {1'b0, count[11:0]} - {1'b0, last_count[11:0]};
+      returned_high = count[15:12] - last_count[15:12];
+      clamped = returned_high != {3'd0, returned_low[12]};
       if (rst || !baseline_done) begin
         return_gain[v] <= '0;
         limit_change[v] <= '0;
       end else begin
-        return_gain[v] <= (returned > 16'd4096) ? 16'd4096 : returned;
+        return_gain[v] <= clamped ? 16'd4096 : {4'd0, returned_low[11:0]};
         limit_change[v] <= {4'd0, credit_limit[v]} - {4'd0, last_limit[v]};
       end
       last_return[v] <= credit_return[v];

@@ -421,7 +421,6 @@ module link_tx #(
     .clk         (clk_frame),
     .rst         (tx_link_rst),
     .header_word (header_word),
-    .header_index(header_index),
     .frame_word  (frame_word),
     .frame_valid (frame_valid),
     .frame_index (frame_index),

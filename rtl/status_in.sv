@@ -76,17 +76,27 @@ module status_in #(
   assign acked = ack_apply ? ack : last_ack;
 
   // kind 0 NAK
+  // the window test is made against both acks and picked by ack_apply, so that the ack
+  // compare and the NAK compare run side by side rather than one after the other.
   logic [7:0]  nak_count_seen;
   logic [7:0]  nak_step;
   logic        nak_advance;
-  logic [11:0] nak_offset;
-  logic [11:0] outstanding_after;
+  logic        nak_inside_new;
+  logic        nak_inside_last;
+
+  function automatic logic nak_inside(input logic [11:0] seq, input logic [11:0] next, input logic [11:0] base);
+    logic [11:0] nak_offset;
+    logic [11:0] outstanding_after;
+    nak_offset = seq - base - 12'd1;
+    outstanding_after = next - base - 12'd1;
+    nak_inside = nak_offset < outstanding_after;
+  endfunction
 
   assign nak_step = nak_count - nak_count_seen;
   assign nak_advance = kind0 && (nak_step != 8'd0) && !nak_step[7];
-  assign nak_offset = nak_seq - acked - 12'd1;
-  assign outstanding_after = fab_next_seq - acked - 12'd1;
-  assign nak_take = nak_advance && (nak_offset < outstanding_after);
+  assign nak_inside_new = nak_inside(nak_seq, fab_next_seq, ack);
+  assign nak_inside_last = nak_inside(nak_seq, fab_next_seq, last_ack);
+  assign nak_take = nak_advance && (ack_apply ? nak_inside_new : nak_inside_last);
   assign nak_take_seq = nak_seq;
 
   always_ff @(posedge clk_fab) begin

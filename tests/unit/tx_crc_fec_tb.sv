@@ -36,7 +36,6 @@ module tx_crc_fec_tb;
     .clk         (clk),
     .rst         (rst),
     .header_word (header_word),
-    .header_index(header_index),
     .frame_word  (frame_word),
     .frame_valid (frame_valid),
     .frame_index (frame_index),

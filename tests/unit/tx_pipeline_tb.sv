@@ -123,7 +123,7 @@ module tx_pipeline_tb;
     .tx_next_seq(tx_next_seq), .cnt_data_flits(cnt_data_flits));
 
   crc64 u_crc64 (
-    .clk(clk_frame), .rst(rst), .header_word(header_word), .header_index(header_index),
+    .clk(clk_frame), .rst(rst), .header_word(header_word),
     .frame_word(frame_word), .frame_valid(frame_valid), .frame_index(frame_index),
     .frame_data(frame_data), .frame_seq(frame_seq),
     .crc_word(crc_word), .crc_valid(crc_valid), .crc_index(crc_index), .crc_data(crc_data), .crc_seq(crc_seq));
