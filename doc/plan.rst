@@ -36,6 +36,12 @@ the macros and only the per-VC pointers cross in logic, Gray coded.
 Configuration requests are split off at the input registers and go to the
 register block.
 
+The 512-bit input data register has no enable and loads on every CK_FAB
+cycle, because the enable, fanned out to 512 flip-flops, made the worst CK_FAB
+path. The queue write and the configuration request read it only in the cycle
+after a transfer. The cost is switching power: the register and the data pins
+of the register files follow ``fab_in_data`` in cycles without a transfer too.
+
 On CK_TX the arbiter grants at most one word per cycle, round robin among the
 VCs that have a queued word and at least 4 slots of credit. Each word is
 granted one cycle before its queue read is issued, and the packer places it
@@ -85,6 +91,7 @@ Units
      - both
      - held pair of NAKed flit and NAK count, the count Gray coded. A NAK that
        arrives while one is crossing is merged and the older flit is kept.
+       The flit is registered on CK_TX before ``replay_ctrl`` uses it.
    * - ``mailbox``
      - both
      - toggle-handshake crossings of held values (registers and credit

@@ -104,10 +104,10 @@ module fab_ingress #(
     end
   end
 
+  // wr_data loads every cycle, because an enable fanned out to its 512 flip-flops made the worst
+  // CK_FAB path. it is read only in the cycle after a take, under wr_en or cfg_req_valid.
   always_ff @(posedge clk_fab) begin
-    if (take_data || take_cfg) begin
-      wr_data <= fab_in_data;
-    end
+    wr_data <= fab_in_data;
     if (take_data) begin
       wr_addr <= row;
     end

@@ -48,6 +48,20 @@ module nak_sync (
   end
 
   assign nak_valid = (nak_gray_tx != seen_gray) && !tx_link_rst;
-  assign nak_seq = held_seq;
+
+  logic [11:0] nak_seq_tx;
+
+  // the flit is registered in CK_TX, so the crossing ends here and not at replay_ctrl's stall
+  // gate. no cycle is added: held_seq changes on the CK_FAB edge that changes nak_gray,
+  // nak_gray_tx follows on the second CK_TX edge after it at the earliest, and the 941 ps bound
+  // settles held_seq here by that edge. the load stops while nak_valid is high, when held_seq is
+  // steady anyway, so that the capture is qualified by the synchronized count.
+  always_ff @(posedge clk_tx) begin
+    if (!nak_valid) begin
+      nak_seq_tx <= held_seq;
+    end
+  end
+
+  assign nak_seq = nak_seq_tx;
 
 endmodule

@@ -114,8 +114,10 @@ reason = "held return record, loaded only when the synchronized request differs 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_nak_sync.nak_seq"]
-reason = "held NAK sequence, used only with nak_valid from the synchronized NAK count"
+from = ["u_nak_sync.held_seq"]
+# the netlist may name nak_seq_tx after the nak_seq port, as it named held_seq before
+to = ["u_nak_sync.nak_seq*"]
+reason = "held NAK sequence, registered in CK_TX while nak_valid from the synchronized NAK count is low and kept while it is high"
 
 [[crossing]]
 scheme = "synchroniser"
