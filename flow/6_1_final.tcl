@@ -11,4 +11,13 @@ set final [file dirname $::env(FLOW_OUTPUT)]
 file mkdir $final
 write_db $::env(FLOW_OUTPUT)
 write_def $final/6_final.def
-write_verilog $final/6_final.v -remove_cells [find_physical_only_masters]
+# fill, decap and tap cells have no signal pins and stay out of the netlist
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set signals [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] {$mterm getSigType}] {POWER|GROUND}]
+  if {[llength $signals] == 0} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog $final/6_final.v -remove_cells [lsort -unique $physical]
