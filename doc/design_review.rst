@@ -47,7 +47,10 @@ views, so they are estimates.
        SS and north output slack in FULL
      - run: clock-tree trial (cts_trial). At ``NUM_VC`` = 8, 350.4 ps FULL
        and 357.7 ps HALF; at the delivered ``NUM_VC`` = 5, 361.5 ps and
-       367.1 ps, north slack -6.0 ps in FULL. Open.
+       367.1 ps, north slack -6.0 ps in FULL. First routed pass
+       (first_pass): 332.9 ps FULL and 333.0 ps HALF on its tree database,
+       north outputs met in FULL and HALF by the sign-off timing group on
+       the routed database. Open until the routed insertion table is taken.
    * - DR-3
      - major
      - Flits committed at grant and acks crossing in the shared mailbox held
@@ -147,7 +150,11 @@ views, so they are estimates.
        with the SRAM pins, FF hold at the SRAM pins
      - run: clock-tree trial (cts_trial), SRAM pins +9 to +24 ps from the
        register mean inside a skew of 46.1 ps, SRAM input hold closed at FF
-       with one HB4 on 633 inputs (estimate)
+       with one HB4 on 633 inputs (estimate). First routed pass
+       (first_pass): SRAM clock pins within 21.3 ps of each other in CK_TX
+       on the tree database; on the routed database two replay SRAM data
+       inputs miss hold at FF by 2.6 and 2.1 ps (sign-off timing group).
+       Open.
    * - DR-11
      - minor
      - A credit limit written after reset had no effect, because the

@@ -111,3 +111,26 @@ that check.
      -
      -
      -
+   * - first routed pass, ``NUM_VC`` = 5 (first_pass, cts_flow_clocks.txt,
+       first_pass_signoff.txt)
+     - RTL 5828d7e, stages dd5f63a to 82ef133
+     - detailed route, final database and GDS; sign-off layout and timing
+       groups
+     - -32.4 / met (sign-off, extracted)
+     - -435.8
+     - -28.9 / -29.0 / -43.8 (FULL, HALF, SHIFT)
+     - 0
+     - 0 router violations; deck not run
+     - 56,390 placed
+     - 8,272 cells and 13,483 macros
+   * - lane sums, credit clamp and NAK window test in a flow of their own
+       (flow of the stage scripts of 5828d7e, commit d66c454)
+     - d66c454 on 5828d7e
+     - global route, no repair
+     - -28.1 (global route)
+     - -357.5
+     - -42.7
+     - 0
+     -
+     - 48,268 at synthesis
+     - 20,949 after placement repair

@@ -8,18 +8,25 @@ partner acknowledges it, and sends one 512-bit word per CK_TX cycle to the PHY.
 It is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros, in three
 modes (FULL, HALF, SHIFT) on one database.
 
-![placement](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the placed design of commit a972356 (243 x 162 um). Dark blocks
-are the SRAMs: eight replay SRAMs in the middle band, the eight queue
-register files in the south row. Colours mark the flip-flops of the packer
-(blue), CRC (red), FEC (orange), replay (green), output (purple), arbiter
-(cyan) and fabric ingress (yellow), and grey is everything else.
+The picture is the routed layout of the first pass (243 x 162 um, RTL of
+commit 5828d7e), drawn from its GDS by `make routed-picture`: M2 grey, M3
+light blue, M4 green, M5 orange, M6 red, M7 purple, and the M8 and M9
+straps as dark outlines. The eight replay SRAMs fill the middle band and the
+eight queue register files the south row. runs/placed.png is the placed
+design, with the flip-flops coloured by unit.
 
-The design is not signed off. The flow ends at a clock-tree trial, no
-routed database exists yet, and `signoff run signoff/link_tx.toml` has only
-been run in part (`--only` and `--early`). Every open item is listed in
-`signoff/pending`.
+The design is not signed off. The first pass was routed with no router
+violation, and `signoff run --only layout` and `--only timing` ran on it
+(runs/first_pass.rst). The whole command has not yet been run: DRC, LVS,
+the logic checks and gate-level simulation are still to come. Every open
+item is listed in `signoff/pending`.
+
+The RTL on main has moved on since that pass, with changes taken from its
+timing reports (CRC lane sums, credit return clamp, NAK window test,
+fabric data register and NAK sequence register); the next pass is built
+from it.
 
 ## Targets
 
@@ -28,22 +35,22 @@ been run in part (`--only` and `--early`). Every open item is listed in
 | Payload throughput, full rate | 476 Gb/s | 476.09 Gb/s | bench `workload`, commit 67de036 |
 | Payload throughput, half rate | 238 Gb/s | 238.04 Gb/s | bench `workload_half`, commit 67de036 |
 | Setup at SS, FULL and HALF, after placement (ideal clocks) | met | +2.0 ps and +2.0 ps | `make place-report`, commit a972356 |
-| Setup at SS, FULL and HALF, after the clock tree | met | -20.5 ps FULL, missed; +3.6 ps HALF | clock-tree trial with leaf-level stall gates, commit 24fa166 |
-| Hold at FF, FULL, HALF, SHIFT | met | FULL -22.1 ps, missed; HALF +0.7 and SHIFT -94.0 ps in the run before | clock-tree trials, commits 24fa166 and a972356 |
-| CK_TX insertion delay at SS, mux included | 350 ps or less | 333.1 ps FULL; HALF reads the same, not yet explained, so still open | clock-tree trial, commit 24fa166 |
-| CK_FAB insertion delay at SS | 350 ps or less | 203.4 ps | clock-tree trial, commit 24fa166 |
-| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 51.6 ps, CK_FAB 50.9 ps | clock-tree trial, commit 24fa166 |
+| Setup at SS, FULL, routed | met | -32.4 ps, missed (31 endpoints, CRC sums) | `signoff --only timing` on the first pass, RTL 5828d7e |
+| Hold at FF, FULL, HALF, SHIFT, routed | met | -28.9, -29.0 and -43.8 ps, missed (scan input pins) | same run |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 332.9 ps FULL, 333.0 ps HALF (tree database, placement parasitics) | runs/cts_flow_clocks.txt, stages of commit dd5f63a |
+| CK_FAB insertion delay at SS | 350 ps or less | 203.4 ps (tree database) | same run |
+| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 51.5 ps, CK_FAB 50.9 ps (tree database) | same run |
 | SLVT share of cells | 32% or less | 5.0% after placement, 8.2% after the clock tree | `make slvt-share` on the databases of commit a972356 |
-| Static IR drop per rail | 2.5% or less | not run | |
+| Static IR drop per rail | 2.5% or less | 3.30% VDD, 4.18% VSS, missed | `signoff --only layout` on the first pass |
 | Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest, 22.0 cycles worst | `tests/run_clock_pulse.sh`, bench `rate_switch`, commit 3000ffc |
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 9.05 cycles worst | bench `nak_latency`, commit 67de036 |
-| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/cts_trial.rst (placed database, no routing yet) | clock-tree trials, commits 8124f1b, a972356 and 24fa166 |
+| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/cts_flow_clocks.txt (tree database of the first pass); the routed table (`make clocks-final`) not yet taken | first pass |
 
-The clock-tree figures come from a trial on the placed database and rest on
-placement parasitics and the typical-only SRAM views, so they are estimates.
-runs/cts_trial.rst compares the trials at `NUM_VC` = 8 and 5, and the
-last one, in which the stall clock gates are cloned down to groups of about
-128 flip-flops. The design is flat, so flat timing across a
+The clock figures come from the tree database with placement parasitics
+and the typical-only SRAM views, so they are estimates until the routed
+table is taken. The HALF insertion reads 0.1 ps above FULL because both
+PHY clocks reach the mux through the same two buffers from adjacent pins
+(runs/first_pass.rst). The design is flat, so flat timing across a
 hierarchy does not apply.
 
 ## Documents
@@ -72,6 +79,10 @@ and the `signoff` command, which is the project's sign-off. Only
 | `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database, the floorplan and scan rules, and the own checks below |
 | `make place` | synthesis through global placement and repair, one database per stage under `build/flow` |
 | `make cts cts-report` | the clock-tree stage and the insertion and skew table for FULL and HALF at SS and FF |
+| `make grt route eco final gds` | global route with repair, detailed route, the ECO rounds (FULL, then SHIFT), the final database and netlist, the GDS |
+| `make clocks-final` | the insertion and skew table from the final database with extracted wires |
+| `make signoff` | GDS, then `signoff run signoff/link_tx.toml` and the own checks on the final database, with one summary line |
+| `make routed-picture` | the routed picture above, from the final GDS |
 | `make scan-shift four-state slvt-share` | own checks: a shift through every scan chain of the placed netlist, a four-state simulation of each reset, the SLVT share |
 | `make picture` | the placement picture above, from the placed database |
 | `make model` | the Murphi protocol models (outside CI, about three minutes) |
