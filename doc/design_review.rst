@@ -50,7 +50,9 @@ views, so they are estimates.
        367.1 ps, north slack -6.0 ps in FULL. First routed pass
        (first_pass): 332.9 ps FULL and 333.0 ps HALF on its tree database,
        north outputs met in FULL and HALF by the sign-off timing group on
-       the routed database. Open until the routed insertion table is taken.
+       the routed database. Routed table (routed_clocks.txt): 322.1 ps FULL
+       and 321.9 ps HALF at SS, skew 49.0 ps, north slack +25.5 ps in FULL.
+       Met.
    * - DR-3
      - major
      - Flits committed at grant and acks crossing in the shared mailbox held

@@ -124,3 +124,14 @@ scheme = "synchroniser"
 from = ["u_tx_clock_mux.u_select"]
 gated_by = ["u_tx_clock_mux.u_full_sync_stage2", "u_tx_clock_mux.u_half_sync_stage2"]
 reason = "glitch-free clock mux: the select goes into each source clock's two-flop enable synchronizer, interlocked with the other clock's enable"
+
+# reserved bits of the ports
+[[allow]]
+what = "constant_output"
+names = ["cfg_rsp_data[16]", "cfg_rsp_data[17]", "cfg_rsp_data[19]", "cfg_rsp_data[21]", "cfg_rsp_data[23]", "cfg_rsp_data[24]", "cfg_rsp_data[25]", "cfg_rsp_data[28]", "cfg_rsp_data[29]", "cfg_rsp_data[31]"]
+reason = "no register returns these bits: the widest registers are 16 bits, and the identification word 4C54_0000 plus NUM_VC sets only bits 18, 20, 22, 26, 27 and 30 of the upper half"
+
+[[allow]]
+what = "unread_input"
+names = ["st_data[53]", "st_data[54]", "st_data[55]", "st_data[56]", "st_data[57]", "st_data[58]", "st_data[59]", "st_data[60]", "st_data[61]"]
+reason = "reserved and ignored in the status word (Interface, Status input)"
