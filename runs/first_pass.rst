@@ -130,6 +130,14 @@ it, each with its own output folder. The whole command was not run.
      - open, see below
    * - clocks, sdc, constrained, exceptions
      - not finished when the session's runs were stopped
+   * - size, equiv, crossings (logic group, from a checkout of that RTL)
+     - pass (43,717 synthesized cells)
+   * - structure
+     - open: ten read-response bits that no register sets and nine
+       reserved status inputs, now listed under ``[[allow]]``
+   * - lvs
+     - pass (metal and vias traced to the cells' pins; the kit has no
+       LVS deck)
 
 Power from the workload is 173.45 mW at TT, with the macros at the
 specification's 4 and 2.5 mW. The drop is local: the median pin sees
@@ -162,10 +170,55 @@ the speed of the first route (50% of the first iteration in 21 minutes, 2,777
 violations), so the run was stopped, and the SHIFT round was not reached.
 Neither has a routed result.
 
+Own checks on the final database
+--------------------------------
+
+The insertion and skew table from the routed database, with wires
+extracted by the platform's rules and one corner per run
+(runs/routed_clocks.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - CK_TX min / max / mean (ps)
+     - CK_TX skew (ps)
+     - SRAM pins (ps)
+     - CK_FAB min / max (ps)
+     - CK_FAB skew (ps)
+   * - FULL, SS
+     - 273.1 / 322.1 / 297.1
+     - 49.0
+     - 296.6 to 317.5
+     - 146.1 / 179.7
+     - 33.6
+   * - FULL, FF
+     - 178.9 / 228.2 / 197.0
+     - 49.3
+     - 198.1 to 220.8
+     - 95.3 / 127.6
+     - 32.3
+   * - HALF, SS
+     - 272.9 / 321.9 / 296.8
+     - 49.0
+     - 296.4 to 317.3
+     - 146.1 / 179.7
+     - 33.6
+   * - HALF, FF
+     - 179.2 / 228.4 / 197.2
+     - 49.3
+     - 198.3 to 221.0
+     - 95.3 / 127.6
+     - 32.3
+
+Its setup figure (-32.4 ps, TNS -435.8 ps, FULL at SS) equals the sign-off
+command's. The SLVT share of the final database is 11.9% of 56,390 cells
+(``scripts/slvt_share.py``), and the scan shift simulation of the final
+netlist passes through all 18 chains (384 to 421 flip-flops, 7,420 in all).
+
 Not run
 -------
 
-The whole ``signoff run``, DRC, LVS, the logic checks (equivalence,
-structure, crossings) and gate-level simulation on this database; the
-clock table from the routed database (``make clocks-final``); the scan
-shift simulation of the final netlist.
+The whole ``signoff run``, DRC to its end, the rtl check, gate-level
+simulation, and the timing group's clock, sdc, constraint and exception
+checks on this database.
