@@ -5,12 +5,13 @@ read_libraries
 read_db $::env(FLOW_INPUT)
 read_constraints constraints/full.sdc
 check_constraints
+
+# a buffer at every port pin, before any parasitics are estimated
+buffer_ports_at_pins
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
-
-# a buffer at every port pin
-buffer_ports_at_pins
 
 # slew, capacitance and fanout at both corners, then setup at the slow corner
 repair_design -slew_margin 10 -cap_margin 10
