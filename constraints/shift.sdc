@@ -42,11 +42,12 @@ set_false_path -hold -from [get_clocks {CK_TXF CK_TXH}] -to [get_clocks CK_SCAN]
 # (!D*!SE)+(!D*!SI)+(SE*!SI) in the cell's Liberty, read from QN), so D is never captured
 # while shifting. The cell also carries an unconditional hold check on D, which would
 # time the functional paths, the clock-domain crossings among them, between trees that
-# differ by 150 ps. Only that hold check is cut, and only on scan flops; SI, the SRAM
-# pins and every non-scan register stay timed. Before the flow swaps in the scan flops
+# differ by 150 ps. Only that hold check is cut, only from registers and only on scan
+# flops; SI, the SRAM pins, every non-scan register and every input port stay timed. Before the flow swaps in the scan flops
 # the netlist has none, and nothing is cut.
 set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 if {[llength $scan_data]} {
-  # D is not captured while scan_en is 1, so its hold check is cut; SI stays timed
-  set_false_path -hold -to $scan_data
+  # D is not captured while scan_en is 1, so the hold check from registers to it is cut;
+  # SI and the ports keep theirs
+  set_false_path -hold -from [all_registers] -to $scan_data
 }
