@@ -128,8 +128,15 @@ it, each with its own output folder. The whole command was not run.
      - open: 14 input ports reach logic with no buffer
    * - slack
      - open, see below
-   * - clocks, sdc, constrained, exceptions
-     - not finished when the session's runs were stopped
+   * - sdc, exceptions
+     - pass
+   * - clocks
+     - open: clock-pin slew at TT 87.2 ps against 60 ps on one of 7,442
+       pins (a CK_FAB leaf); insertion and port skew pass
+   * - constrained
+     - fail: the SHIFT cut on scan flops' D hold also removed the only hold
+       check of 567 input ports; the cut now starts at registers only
+       (signoff --early passes on the next placed database)
    * - size, equiv, crossings (logic group, from a checkout of that RTL)
      - pass (43,717 synthesized cells)
    * - structure
@@ -219,6 +226,5 @@ netlist passes through all 18 chains (384 to 421 flip-flops, 7,420 in all).
 Not run
 -------
 
-The whole ``signoff run``, DRC to its end, the rtl check, gate-level
-simulation, and the timing group's clock, sdc, constraint and exception
-checks on this database.
+The whole ``signoff run``, DRC to its end, the rtl check and gate-level
+simulation on this database.
