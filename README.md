@@ -37,18 +37,17 @@ from it.
 | Setup at SS, FULL and HALF, after placement (ideal clocks) | met | +2.0 ps and +2.0 ps | `make place-report`, commit a972356 |
 | Setup at SS, FULL, routed | met | -32.4 ps, missed (31 endpoints, CRC sums) | `signoff --only timing` on the first pass, RTL 5828d7e |
 | Hold at FF, FULL, HALF, SHIFT, routed | met | -28.9, -29.0 and -43.8 ps, missed (scan input pins) | same run |
-| CK_TX insertion delay at SS, mux included | 350 ps or less | 332.9 ps FULL, 333.0 ps HALF (tree database, placement parasitics) | runs/cts_flow_clocks.txt, stages of commit dd5f63a |
-| CK_FAB insertion delay at SS | 350 ps or less | 203.4 ps (tree database) | same run |
-| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 51.5 ps, CK_FAB 50.9 ps (tree database) | same run |
-| SLVT share of cells | 32% or less | 5.0% after placement, 8.2% after the clock tree | `make slvt-share` on the databases of commit a972356 |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 322.1 ps FULL, 321.9 ps HALF (routed, extracted) | runs/routed_clocks.txt, first pass |
+| CK_FAB insertion delay at SS | 350 ps or less | 179.7 ps (routed, extracted) | same run |
+| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 49.0 ps, CK_FAB 33.6 ps (routed, extracted) | same run |
+| SLVT share of cells | 32% or less | 11.9% of 56,390 cells | `scripts/slvt_share.py` on the final database of the first pass |
 | Static IR drop per rail | 2.5% or less | 3.30% VDD, 4.18% VSS, missed | `signoff --only layout` on the first pass |
 | Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest, 22.0 cycles worst | `tests/run_clock_pulse.sh`, bench `rate_switch`, commit 3000ffc |
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 9.05 cycles worst | bench `nak_latency`, commit 67de036 |
-| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/cts_flow_clocks.txt (tree database of the first pass); the routed table (`make clocks-final`) not yet taken | first pass |
+| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/routed_clocks.txt (routed, SS and FF), runs/cts_flow_clocks.txt (tree) | first pass |
 
-The clock figures come from the tree database with placement parasitics
-and the typical-only SRAM views, so they are estimates until the routed
-table is taken. The HALF insertion reads 0.1 ps above FULL because both
+The clock figures come from the routed database with extracted wires and
+the typical-only SRAM views. The HALF insertion read within 0.2 ps of FULL because both
 PHY clocks reach the mux through the same two buffers from adjacent pins
 (runs/first_pass.rst). The design is flat, so flat timing across a
 hierarchy does not apply.
