@@ -25,6 +25,8 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-text-transform", "false")
+view.set_config("cell-box-visible", "false")
 index = view.load_layout(source, True)
 view.max_hier()
 view.clear_layers()
@@ -33,9 +35,9 @@ for name, number, colour in layers:
     props.source = f"{number}/0@{index + 1}"
     props.fill_color = colour
     props.frame_color = colour
-    props.dither_pattern = 0 if name in ("M8", "M9") else 1
-    props.transparent = name in ("M8", "M9")
-    props.width = 0
+    # signal layers solid, the top supply straps as outlines over them
+    props.dither_pattern = 1 if name in ("M8", "M9") else 0
+    props.width = 1
     props.name = name
     view.insert_layer(view.end_layers(), props)
 view.zoom_fit()
