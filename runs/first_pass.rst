@@ -146,8 +146,10 @@ it, each with its own output folder. The whole command was not run.
      - pass (metal and vias traced to the cells' pins; the kit has no
        LVS deck)
 
-Power from the workload is 173.45 mW at TT, with the macros at the
-specification's 4 and 2.5 mW. The drop is local: the median pin sees
+Power from the workload is 173.45 mW at TT. The command adds the
+specification's 4 and 2.5 mW to each macro's own Liberty power (3.0 mW per
+fakeram_256x128, 5.7 to 5.8 mW per fakeregfile_128x64), so the macros count
+121.8 mW and the logic 51.6 mW. The drop is local: the median pin sees
 5.8 mV (VDD) and 5.9 mV (VSS), and 196 and 285 of 177,943 pins exceed
 17.5 mV. The grid between the M9 straps and the rails needs more vias or
 straps over those spots.
