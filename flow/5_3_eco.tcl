@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] split_loads.tcl]
 
 # One round of timing repair on the routed database, in one mode at one corner, as
 # sign-off times them: a session has one corner's libraries and parasitics, since with
@@ -141,14 +142,11 @@ remove_fillers
 
 global_route -start_incremental
 
-# The route below routes every net again and moves slews. On the second pass it took
-# two buffers' nets (72 and 74 loads) from under the 320 ps limit to 331 ps at
-# FF, which no threshold swap of the drivers could mend, since the wire made the slew.
-# Nets within 10% of the limit are repaired now, while they can still be buffered, and
-# before the hold repair: repair_design builds its trees from the global routes, and
-# after the delay cells placed by hand below it stopped on RSZ-0074 (a route to 1 of
-# the 2 pins of net _36178_), with the stored routes and with fresh ones alike.
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+# The route below routes every net again and moves slews (on the first ECO run it took
+# two nets from 291.7 ps to 331 ps at FF, over the 320 ps limit). Nets within 75% of
+# the limit on the routed database's parasitics have their loads split by position
+# behind new buffers now, before the hold repair (split_loads.tcl).
+split_slow_nets 0.75 24 BUFx4_ASAP7_75t_R
 
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization 75
@@ -206,6 +204,11 @@ dict for {name net} $touched {
   }
 }
 puts "changed cells: $changed, nets routed again: [dict size $touched]"
+# A round that changes nothing would route every net again and end where it began.
+if {$changed == 0} {
+  puts "\[ERROR\] the round found misses but changed no cell"
+  exit 1
+}
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${round}_congestion.rpt
 filler_placement $::env(FILL_CELLS)

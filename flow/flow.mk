@@ -133,7 +133,7 @@ eco_name = 5_3_eco_$(subst :,_,$(1))
 eco_script = $(if $(filter %:slow %:slew,$(1)),flow/5_3_eco_swap.tcl)
 
 define eco_stage
-$(FLOW_DIR)/stamps/$(call eco_name,$(1)): $(2) $(call eco_script,$(1)) flow/5_3_eco.tcl flow/names.tcl flow/load.tcl flow/port_buffers.tcl flow/config.mk $(FLOW_SDC) constraints/$(firstword $(subst :, ,$(1))).sdc FORCE
+$(FLOW_DIR)/stamps/$(call eco_name,$(1)): $(2) $(call eco_script,$(1)) flow/5_3_eco.tcl flow/split_loads.tcl flow/names.tcl flow/load.tcl flow/port_buffers.tcl flow/config.mk $(FLOW_SDC) constraints/$(firstword $(subst :, ,$(1))).sdc FORCE
 	$$(content_hash)
 
 $(FLOW_DIR)/$(call eco_name,$(1)).odb: $(FLOW_DIR)/stamps/$(call eco_name,$(1))
