@@ -189,6 +189,20 @@ that check.
      -
      -
      -
+   * - second pass, ECO run 3: loads of slow nets split before the route
+       (second_pass_eco, second_pass_eco3_rounds.txt,
+       second_pass_eco3_signoff.txt)
+     - RTL f34d972, flow 5667643
+     - ECO rounds, final database and GDS, whole sign-off run:
+       ``SIGNOFF PASS``
+     - +0.3 / +9.0 (sign-off, extracted)
+     - 0
+     - +8.4 / +8.4 / +8.75 (FULL, HALF, SHIFT)
+     - 0
+     - 0 router violations; sign-off's routing, drc (85 windows) and lvs
+       passed
+     - 54,002 placed
+     - 8,106 cells and 13,483 macros
    * - idle mask after the sum trees, in a flow of its own (second_pass)
      - trial RTL on f494c32, not merged
      - global route with repair

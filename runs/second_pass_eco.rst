@@ -209,12 +209,108 @@ When this record was written, the second run's detailed route had ended
 its first iteration with 14,564 violations, the same count as the first
 run's, and had not finished. It has no result.
 
-Next
-----
+Third ECO run
+-------------
 
-- Split the loads of high-fanout nets by position (``insert_buffer
-  -load_pins ... -location``) in the general round, ahead of its route, in
-  place of the ``repair_design`` call that inserts nothing; and stop a
-  general round that changes nothing instead of routing.
-- Run the rounds again from the SHIFT round, then ``make gds`` and the
-  whole sign-off run.
+Scripts of commit 5667643, 14 threads, ``make eco`` from the detailed
+route's database (excerpts in runs/second_pass_eco3_rounds.txt).
+
+Change: the general round no longer calls ``repair_design`` before its
+route. It splits the loads of every net whose worst load slew, on the
+extracted wires of the routed database, is within 75% of the 320 ps limit
+(240 ps), with at least 8 loads (flow/split_loads.tcl). The loads are
+bisected by position along the longer side until each group has at most
+24 pins. Each group goes behind a BUFx4 placed at its centre, and the
+detailed placement then legalises the buffer. A general round that
+changes no cell now stops with an error before its route.
+
+A scratch session on the detailed route's database at FF in SHIFT, before
+the run, read the two nets that had failed at 309.6 ps (``net4524``) and
+299.4 ps (``net4312``), under the limit before the SHIFT round's route,
+and 34 nets over 200 ps.
+
+.. list-table:: ECO rounds of the third run, worst slack on extracted wires
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - Repair
+     - After
+   * - SHIFT hold at FF
+     - -9.3 ps, 38 endpoints under the 10 ps margin
+     - 11 nets split (37 to 105 loads, worst load slew 240.4 to 314.0 ps)
+       behind 48 buffers; ``repair_timing -hold`` inserted 35 delay cells,
+       none by hand; 247 cells changed, 474 nets lost their wires; the
+       detailed route routed the whole design again: 14,384 violations
+       after the first iteration, 0 after the fourth optimization
+       iteration, 58.6 min
+     - +8.7 ps, no pin over the slew or capacitance limit
+   * - FULL hold at FF
+     - +8.4 ps
+     - none
+     - +8.4 ps
+   * - HALF hold at FF
+     - +8.4 ps
+     - none
+     - +8.4 ps
+   * - FULL setup and slew at SS
+     - +0.3 ps, 0 pins over the slew limit
+     - none
+     - +0.3 ps
+   * - HALF setup and slew at SS
+     - +9.0 ps, 0 pins over the slew limit
+     - none
+     - +9.0 ps
+   * - slew at FF (FULL)
+     - 0 pins over the limit
+     - none
+     - 0 pins over
+
+Each round with nothing to repair passed its input file on unchanged, so
+the final database is the SHIFT round's routed database, written before
+any extraction.
+
+Sign-off of the third ECO run
+-----------------------------
+
+``make gds`` (11 min, with the final stage), then ``signoff run
+signoff/link_tx.toml -j 12 --record``, twice:
+
+- With the four pending rows of the first ECO run still listed: ``SIGNOFF
+  FAIL``, 24 passed. routing, drc, lvs and electrical each failed on one
+  item only, "nothing fails under the pending row ...: remove the row".
+  Every other item of those checks passed.
+- With the pending rows removed (runs/second_pass_eco3_signoff.txt),
+  24.6 min: ``SIGNOFF PASS link_tx: 28 passed``; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record.
+
+A first start of the second run was stopped within its first minute. A
+``make clocks-final`` with a thread count given on the command line had
+started synthesis again, because the thread count is part of each stage's
+stamp. That synthesis removed the synthesized netlist that the sign-off
+run reads, and the ``yosys`` of the sign-off run was stopped with it. The
+netlist was made again with the default thread count. Its content is the
+same as before: the floorplan stage's stamp, a hash over that netlist,
+did not change. No stage after synthesis ran again.
+
+Figures of the passing run (runs/signoff.csv):
+
+- setup +0.3 ps at SS in FULL (``u_flit_packer.inserting`` to
+  ``u_crc64.lane_sum[152]/D``; 7 endpoints under +6 ps, all from that
+  register), +9.0 ps in HALF, +10.9 ps in SHIFT. The constraints carry
+  28 ps of setup uncertainty on CK_TXF and a 5% late derate.
+  The SHIFT figure is the data check of the tx clock mux's enable.
+- hold +8.4 ps at FF (FULL and HALF), +8.75 ps in SHIFT.
+- worst slew 287.8 ps at SS (``_44763_/Y``) and 272.0 ps at FF
+  (``_59559_/A``), against 320 ps; clock-pin slew 49.7 ps at TT.
+- 54,002 placed cells (``scripts/slvt_share.py``: 15.5% SLVT), 8,106.5
+  um2 of cell area, 486,237 um of wire, 170.33 mW at TT, static IR drop
+  2.09% VDD and 2.12% VSS (14.9 mV).
+
+What the third run leaves:
+
+- FULL setup at SS has 0.3 ps. The setup rounds swap cells only on
+  failing paths and aim at zero, not at a margin.
+- No round times hold after the setup rounds' swaps. A swap only speeds a
+  cell, so it can take hold away; this run made no swap, and sign-off
+  read hold at FF on the final database.

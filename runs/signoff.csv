@@ -1,17 +1,17 @@
 name,figure,value
 link_tx,bench_payload_full_gbps,476.09
 link_tx,bench_payload_half_gbps,238.04
-link_tx,cell_area_um2,8097.98
+link_tx,cell_area_um2,8106.45
 link_tx,core_area_um2,38755.8
 link_tx,die_area_um2,39628.9
 link_tx,excepted_endpoints,8946
 link_tx,exceptions,32
-link_tx,hold_slack_ns,-0.009321
+link_tx,hold_slack_ns,0.008367
 link_tx,max_delays_ns,1.941
 link_tx,multicycles,0
 link_tx,period_ns,0.941176
-link_tx,power_mw,170.322
-link_tx,setup_slack_ns,0.006613
+link_tx,power_mw,170.325
+link_tx,setup_slack_ns,0.000333
 link_tx,synth_cells,47971
 link_tx,timed_endpoints,52780
-link_tx,wire_length_um,486032
+link_tx,wire_length_um,486237
