@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] load.tcl]
 # A round on the routed database that keeps every wire: it swaps cells to a faster
 # threshold flavour of the same cell (R to L, L to SL), which shares the outline and the
 # pin shapes, so no route is needed.
-# - At the slow corner it repairs setup, swapping the cells of the failing paths. Only
+# - At the slow corner it repairs setup, swapping the cells of the paths under +5 ps
+#   (the third ECO run ended at +0.3 ps in FULL with swaps on failing paths only). Only
 #   when swaps cannot meet setup does it hand the swapped database to the general round
 #   (5_3_eco.tcl), which resizes and buffers and routes the changed nets, and with them
 #   the whole design. On the second pass the route of the SHIFT round moved FULL setup
@@ -12,6 +13,8 @@ source [file join [file dirname [info script]] load.tcl]
 #   over it. The same route left two buffers, each driving about 73 loads, over the
 #   limit by up to 11 ps at FF; the swaps mended SS but not FF, where the wire made the
 #   slew. A miss that swaps cannot mend goes to the general round too, which buffers.
+# - At the fast corner it also times hold in its mode, since the setup swaps can take
+#   hold away; a hold miss goes to the general round, which repairs hold and routes.
 #
 # The session is set up as in 5_3_eco.tcl: one corner, sequential libraries without the
 # clock gates' conditional arcs, the final names, and the constraints read after the
@@ -71,12 +74,14 @@ if {$log ne ""} {
 }
 
 proc report_setup {label} {
-  if {$::corner ne "slow"} {
-    return
-  }
   puts "$label ($::mode, $::corner):"
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
+  if {$::corner eq "slow"} {
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+  } else {
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+  }
 }
 
 # threshold flavours, slowest first
@@ -164,12 +169,14 @@ report_setup "before repair"
 report_electrical "before repair"
 set changed 0
 
-# setup
+# setup: swaps aim this far past zero (ps, the libraries' unit); a database that meets
+# setup short of it is still taken
+set setup_target 5
 if {$corner eq "slow"} {
-  for {set pass 1} {$pass <= 6 && [worst_slack -max] < 0} {incr pass} {
+  for {set pass 1} {$pass <= 6 && [worst_slack -max] < $setup_target} {incr pass} {
     set count 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-      if {[$path_end slack] >= 0} {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_target] {
+      if {[sta::time_sta_ui [$path_end slack]] >= $setup_target} {
         continue
       }
       foreach cell [path_cells $path_end] {
@@ -254,6 +261,10 @@ report_design_area
 set met [expr {[llength [slew_violators]] == 0}]
 if {$corner eq "slow"} {
   set met [expr {$met && [worst_slack -max] >= 0}]
+} else {
+  # The setup rounds' swaps only speed cells, so they can take hold away; each mode's
+  # round at FF, the last rounds of the flow, times hold again.
+  set met [expr {$met && [worst_slack -min] >= 0}]
 }
 if {$met} {
   write_swapped $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
@@ -263,7 +274,7 @@ if {$met} {
 # The swaps stay; the general round goes on from them.
 set swapped_db [file join $::env(RESULTS_DIR) ${round}_swapped.odb]
 write_swapped $::env(FLOW_INPUT) $swapped_db
-puts "setup or slew not met by threshold swaps; the general round takes over"
+puts "setup, hold or slew not met by threshold swaps; the general round takes over"
 set ::env(FLOW_INPUT) $swapped_db
 set status [catch {
   exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \

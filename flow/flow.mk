@@ -123,12 +123,14 @@ FINAL_GDS = $(FINAL_DIR)/6_final.gds
 # sign-off times, each in a session of its own: SHIFT hold first (the round that the
 # second pass needed), then hold and setup in FULL and HALF, so that the setup rounds
 # see the delay cells of the hold rounds. A round with nothing to repair passes its
-# database on unchanged. A round that adds, resizes or moves cells takes the wires off
-# their nets, and the detailed route then routes the whole design again (67 to 77 min on the
-# second pass). A round at SS repairs setup and slew, the last round slew at FF, first
-# by threshold swaps that keep every wire (5_3_eco_swap.tcl), and goes on to
-# 5_3_eco.tcl only for what the swaps leave.
-ECO_ROUNDS = shift:fast full:fast half:fast full:slow half:slow full:fast:slew
+# database on unchanged (a copy keeps its input's date, so the recipe dates it anew, else
+# make would run the round again each time). A round that adds, resizes or moves cells
+# takes the wires off their nets, and the detailed route then routes the whole design
+# again (58.6 to 77 min on the second pass). A round at SS repairs setup and slew, and the last three rounds slew
+# and hold at FF in each mode, since the setup swaps can take hold away; each first by
+# threshold swaps that keep every wire (5_3_eco_swap.tcl), and goes on to 5_3_eco.tcl
+# only for what the swaps leave.
+ECO_ROUNDS = shift:fast full:fast half:fast full:slow half:slow full:fast:slew half:fast:slew shift:fast:slew
 eco_name = 5_3_eco_$(subst :,_,$(1))
 eco_script = $(if $(filter %:slow %:slew,$(1)),flow/5_3_eco_swap.tcl)
 
@@ -140,6 +142,7 @@ $(FLOW_DIR)/$(call eco_name,$(1)).odb: $(FLOW_DIR)/stamps/$(call eco_name,$(1))
 	$$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(or $(call eco_script,$(1)),flow/5_3_eco.tcl) RUN_LOG_NAME_STEM=$(call eco_name,$(1)) \
 	  FLOW_MODE=$(word 1,$(subst :, ,$(1))) FLOW_CORNER=$(word 2,$(subst :, ,$(1))) \
 	  FLOW_INPUT=$(CURDIR)/$(2) FLOW_OUTPUT=$(CURDIR)/$$@
+	touch $$@
 endef
 
 # each round reads the database of the one before
@@ -149,7 +152,9 @@ $(eval $(call eco_stage,half:fast,$(FLOW_DIR)/5_3_eco_full_fast.odb))
 $(eval $(call eco_stage,full:slow,$(FLOW_DIR)/5_3_eco_half_fast.odb))
 $(eval $(call eco_stage,half:slow,$(FLOW_DIR)/5_3_eco_full_slow.odb))
 $(eval $(call eco_stage,full:fast:slew,$(FLOW_DIR)/5_3_eco_half_slow.odb))
-ECO_LAST = $(FLOW_DIR)/5_3_eco_full_fast_slew.odb
+$(eval $(call eco_stage,half:fast:slew,$(FLOW_DIR)/5_3_eco_full_fast_slew.odb))
+$(eval $(call eco_stage,shift:fast:slew,$(FLOW_DIR)/5_3_eco_half_fast_slew.odb))
+ECO_LAST = $(FLOW_DIR)/5_3_eco_shift_fast_slew.odb
 ECO_TARGETS = $(foreach round,$(ECO_ROUNDS),$(FLOW_DIR)/stamps/$(call eco_name,$(round)) $(FLOW_DIR)/$(call eco_name,$(round)).odb)
 # The ECO rounds' route may take every core but one; the stages before it keep theirs.
 ECO_CORES ?= 14
