@@ -203,6 +203,20 @@ that check.
        passed
      - 54,002 placed
      - 8,106 cells and 13,483 macros
+   * - second pass, ECO run 4: setup swaps to +5 ps, hold timed again at FF
+       in every mode (second_pass_eco, second_pass_eco4_rounds.txt,
+       second_pass_eco4_signoff.txt)
+     - RTL f34d972, flow 5164f81
+     - ECO rounds after the SHIFT round, final database and GDS, whole
+       sign-off run: ``SIGNOFF PASS``
+     - +9.0 / +9.0 (sign-off, extracted)
+     - 0
+     - +8.4 / +8.4 / +8.75 (FULL, HALF, SHIFT)
+     - 0
+     - 0 router violations; sign-off's routing, drc (85 windows) and lvs
+       passed
+     - 54,002 placed
+     - 8,106 cells and 13,483 macros
    * - idle mask after the sum trees, in a flow of its own (second_pass)
      - trial RTL on f494c32, not merged
      - global route with repair

@@ -307,10 +307,75 @@ Figures of the passing run (runs/signoff.csv):
   um2 of cell area, 486,237 um of wire, 170.33 mW at TT, static IR drop
   2.09% VDD and 2.12% VSS (14.9 mV).
 
-What the third run leaves:
+What the third run left, both taken up by the fourth:
 
-- FULL setup at SS has 0.3 ps. The setup rounds swap cells only on
-  failing paths and aim at zero, not at a margin.
-- No round times hold after the setup rounds' swaps. A swap only speeds a
-  cell, so it can take hold away; this run made no swap, and sign-off
-  read hold at FF on the final database.
+- FULL setup at SS had 0.3 ps. The setup rounds swapped cells only on
+  failing paths and so aimed at zero, not at a margin.
+- No round timed hold after the setup rounds' swaps. A swap only speeds a
+  cell, so it can take hold away; the third run made no swap.
+
+Fourth ECO run
+--------------
+
+Scripts of commit 5164f81, 14 threads, ``make eco`` (excerpts in
+runs/second_pass_eco4_rounds.txt). Changes:
+
+- A setup round swaps the cells of every path under +5 ps, not only of the
+  failing ones. A database that meets setup short of +5 ps is still taken.
+- The slew round at FF runs in each mode (FULL, then HALF, then SHIFT), the
+  last rounds of the flow. It also times hold, and hands a hold miss to the
+  general round, which repairs hold and routes.
+
+The SHIFT round's inputs had not changed, so its routed database from the
+third run stood. The FULL and HALF hold rounds ran again and passed their
+databases on unchanged: a copied database kept its input's date, older
+than the round's stamp. The recipe now dates the copy anew (same commit;
+that line was added after this run had started, and did not act in it).
+
+.. list-table:: ECO rounds of the fourth run, worst slack on extracted wires
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - Repair
+     - After
+   * - FULL and HALF hold at FF
+     - +8.4 ps
+     - none
+     - +8.4 ps
+   * - FULL setup at SS
+     - +0.3 ps
+     - 15 threshold swaps in one pass, no route: XOR2x2 and XNOR2x2 cells
+       R to L (10) and L to SL (2), two BUFx2 L to SL,
+       ``u_flit_packer.inserting`` SDFHx1 L to SL
+     - +9.0 ps
+   * - HALF setup at SS
+     - +9.0 ps
+     - none
+     - +9.0 ps
+   * - slew and hold at FF, FULL, HALF, SHIFT
+     - 0 pins over the slew limit; hold +8.4, +8.4, +8.7 ps
+     - none
+     - the same
+
+Sign-off of the fourth ECO run
+------------------------------
+
+``make gds`` (13 min), then ``signoff run signoff/link_tx.toml -j 12
+--record``, 23 min. ``make gds`` first ran the six rounds that had passed
+their databases on once more, each with the same figures and nothing to
+repair, and dated their copies; the FULL setup round, which had written
+its own database, did not run again. The sign-off run
+(runs/second_pass_eco4_signoff.txt) reads ``SIGNOFF PASS link_tx: 28
+passed``; not applicable: frozen, antenna, rebuilt, levels, faults,
+record.
+
+- setup at SS +9.0 ps in FULL and HALF (``fab_in_vc[3]`` to
+  ``u_fab_ingress.taken_ptr[19]/D``), +10.9 ps in SHIFT (the tx clock
+  mux's enable data check).
+- hold at FF +8.4 ps in FULL and HALF, +8.75 ps in SHIFT, as in the third
+  run: the swaps moved no hold figure.
+- slew, clock-pin slew, IR drop, power, cell area and wire length as in the
+  third run (slew 287.8 ps at SS and 272.0 ps at FF, clock pins 49.7 ps,
+  IR 2.09% VDD and 2.12% VSS, 170.33 mW, 8,106.5 um2, 486,237 um). The
+  swaps change no wire.

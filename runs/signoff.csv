@@ -10,8 +10,8 @@ link_tx,hold_slack_ns,0.008367
 link_tx,max_delays_ns,1.941
 link_tx,multicycles,0
 link_tx,period_ns,0.941176
-link_tx,power_mw,170.325
-link_tx,setup_slack_ns,0.000333
+link_tx,power_mw,170.326
+link_tx,setup_slack_ns,0.00899
 link_tx,synth_cells,47971
 link_tx,timed_endpoints,52780
 link_tx,wire_length_um,486237

@@ -10,17 +10,17 @@ modes (FULL, HALF, SHIFT) on one database.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of the signed-off database (third ECO
+The picture is the routed layout of the signed-off database (fourth ECO
 run on the second pass, 243.81 x 162.54 um, RTL of commit f34d972, flow of
-5667643), drawn from its GDS by `make routed-picture`: M2 grey, M3 light
+5164f81), drawn from its GDS by `make routed-picture`: M2 grey, M3 light
 blue, M4 green, M5 orange, M6 red, M7 purple, and the M8 and M9 straps as
 dark outlines. The eight replay SRAMs fill the middle band and the eight
 queue register files the south row. runs/placed.png is the placed design,
 with the flip-flops coloured by unit.
 
 The design is signed off. The whole run of `signoff run
-signoff/link_tx.toml` on the final database of the third ECO run reads
-`SIGNOFF PASS link_tx: 28 passed` (runs/second_pass_eco3_signoff.txt,
+signoff/link_tx.toml` on the final database of the fourth ECO run reads
+`SIGNOFF PASS link_tx: 28 passed` (runs/second_pass_eco4_signoff.txt,
 runs/second_pass_eco.rst), with no pending row. How it got there:
 
 - On the second pass (runs/second_pass.rst) every check passed except hold
@@ -32,7 +32,10 @@ runs/second_pass_eco.rst), with no pending row. How it got there:
   the 320 ps slew limit at FF (electrical).
 - The third ECO run writes no database after an extraction. Before the
   route it splits the loads of 11 nets within 75% of the slew limit
-  behind 48 buffers. It met every check.
+  behind 48 buffers. It met every check, with FULL setup at +0.3 ps.
+- The fourth ECO run keeps the third's routed database and swaps 15 cells
+  to a faster threshold flavour, which brings FULL setup to +9.0 ps at SS,
+  then times hold again at FF in every mode. It met every check.
 
 ## RTL freeze
 
@@ -51,18 +54,18 @@ worse than the same flow on the frozen RTL (runs/second_pass.rst).
 ## Targets
 
 Figures come from the whole sign-off run on the final database of the
-third ECO run (`SIGNOFF PASS`, flow of commit 5667643, RTL of f34d972,
-runs/second_pass_eco3_signoff.txt) and from the own scripts on that
+fourth ECO run (`SIGNOFF PASS`, flow of commit 5164f81, RTL of f34d972,
+runs/second_pass_eco4_signoff.txt) and from the own scripts on that
 database, unless the run column names another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Payload throughput, full rate | 476 Gb/s | 476.09 Gb/s | bench `workload`, sign-off run |
 | Payload throughput, half rate | 238 Gb/s | 238.04 Gb/s | bench `workload_half`, sign-off run |
-| Setup at SS, routed | met | +0.3 ps FULL, +9.0 ps HALF, +10.9 ps SHIFT | sign-off run |
+| Setup at SS, routed | met | +9.0 ps FULL, +9.0 ps HALF, +10.9 ps SHIFT | sign-off run |
 | Hold at FF, routed | met | +8.4 ps FULL, +8.4 ps HALF, +8.75 ps SHIFT | sign-off run |
 | Slew, every pin | 320 ps or less | 287.8 ps at SS, 272.0 ps at FF | sign-off run |
-| CK_TX insertion delay at SS, mux included | 350 ps or less | 319.8 ps FULL, 317.2 ps HALF (routed, extracted) | `make clocks-final`, runs/second_pass_eco3_clocks.txt |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 319.8 ps FULL, 317.2 ps HALF (routed, extracted) | `make clocks-final`, runs/second_pass_eco4_clocks.txt |
 | CK_FAB insertion delay at SS | 350 ps or less | 197.9 ps (routed, extracted) | same table |
 | Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 57.5 ps, CK_FAB 29.3 ps (routed, extracted) | same table |
 | Clock-pin slew | 60 ps or less | 49.7 ps at TT | sign-off run |
@@ -70,13 +73,12 @@ database, unless the run column names another.
 | Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.12% VSS (14.9 mV), at 170.33 mW | sign-off run |
 | Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest, 22.0 cycles worst | `tests/run_clock_pulse.sh`, bench `rate_switch`, commit 3000ffc |
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 9.05 cycles worst | bench `nak_latency`, commit 67de036 |
-| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/second_pass_eco3_clocks.txt (routed, SS and FF) | `make clocks-final` |
+| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/second_pass_eco4_clocks.txt (routed, SS and FF) | `make clocks-final` |
 | Coverage of lines and branches | 90% | 99.6% of lines, 97.3% of branches | sign-off run |
 
-FULL setup has 0.3 ps at SS on paths from `u_flit_packer.inserting` into
-the CRC lane sums. The constraints already carry 28 ps of setup
-uncertainty on CK_TXF and a 5% late derate, but the ECO rounds aim at zero
-slack and not at a margin (section Known weaknesses).
+The setup rounds aim at +5 ps on top of the constraints' 28 ps of setup
+uncertainty on CK_TXF and 5% late derate; the worst setup path at SS is
+now the input `fab_in_vc[3]` in FULL and HALF.
 
 The clock figures come from the routed database with extracted wires and
 the typical-only SRAM views, so the SRAM pins' figures are estimates. The
@@ -111,7 +113,7 @@ and the `signoff` command, which is the project's sign-off. Only
 | `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench, coverage and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database, the floorplan and scan rules, and the own checks below |
 | `make place` | synthesis through global placement and repair, one database per stage under `build/flow` |
 | `make cts cts-report` | the clock-tree stage and the insertion and skew table for FULL and HALF at SS and FF |
-| `make grt route eco final gds` | global route with repair in FULL, hold repair in SHIFT, detailed route, the ECO rounds, the final database and netlist, the GDS. The ECO rounds run one mode and corner a session: hold at FF in SHIFT, FULL and HALF, then setup and slew at SS and slew at FF by threshold swaps that keep every wire. A round that adds, resizes or moves cells first splits the loads of nets within 75% of the slew limit, then routes the whole design again (58.6 min on 14 threads in the third ECO run). A round with nothing to repair passes its database on unchanged. `ECO=0` takes the detailed route's database instead |
+| `make grt route eco final gds` | global route with repair in FULL, hold repair in SHIFT, detailed route, the ECO rounds, the final database and netlist, the GDS. The ECO rounds run one mode and corner a session: hold at FF in SHIFT, FULL and HALF, then setup (to +5 ps) and slew at SS, then slew and hold at FF in each mode, by threshold swaps that keep every wire. A round that adds, resizes or moves cells first splits the loads of nets within 75% of the slew limit, then routes the whole design again (58.6 min on 14 threads in the third ECO run). A round with nothing to repair passes its database on unchanged. `ECO=0` takes the detailed route's database instead |
 | `make clocks-final` | the insertion and skew table from the final database with extracted wires |
 | `make signoff` | GDS, then `signoff run signoff/link_tx.toml` and the own checks on the final database, with one summary line |
 | `make routed-picture` | the routed picture above, from the final GDS |
@@ -129,15 +131,13 @@ holds every generated file and is not committed.
 
 Found in this flow by its own runs and not yet mended:
 
-- The setup rounds swap cells only on failing paths, so they aim at zero
-  slack: FULL setup at SS ends at +0.3 ps in the signed-off database.
-- No round times hold after the setup rounds' threshold swaps, which can
-  only speed a cell and so take hold away. The signed-off run made no
-  swap. A run that swaps relies on the sign-off run for hold at FF.
 - The load split before an ECO route is judged on the routed wires that
   the route is about to replace. On the third ECO run the worst slew after
   the route was 287.8 ps at SS, under the limit; no margin is proved for
   another run.
+- A hold miss that the last rounds at FF find goes to the general round,
+  which routes the whole design again; no setup round follows that route.
+  The fourth ECO run found none.
 - The SHIFT hold stage before the detailed route (5_1_shift_hold) and the
   global-route stage read the stock sequential libraries, under which the
   registers behind a clock gate are untimed in SHIFT, and read the
