@@ -55,10 +55,11 @@ views, so they are estimates.
        Second pass (second_pass), routed table (second_pass_clocks.txt):
        319.6 ps FULL and 317.5 ps HALF at SS, skew 58.0 ps, north slack
        +20.8 ps in FULL; the whole sign-off run met setup in FULL and HALF.
-       Third ECO run on that pass (second_pass_eco), routed table of its
-       final database (second_pass_eco3_clocks.txt): 319.8 ps FULL and
-       317.2 ps HALF at SS, skew 57.5 ps, north slack +19.1 ps in FULL; the
-       whole sign-off run on it reads ``SIGNOFF PASS``. Met.
+       Third and fourth ECO runs on that pass (second_pass_eco), routed
+       tables of their final databases (second_pass_eco3_clocks.txt,
+       second_pass_eco4_clocks.txt, the same clock figures): 319.8 ps FULL
+       and 317.2 ps HALF at SS, skew 57.5 ps, north slack +19.1 ps in FULL;
+       the whole sign-off run on each reads ``SIGNOFF PASS``. Met.
    * - DR-3
      - major
      - Flits committed at grant and acks crossing in the shared mailbox held
@@ -166,8 +167,9 @@ views, so they are estimates.
        CK_TX register mean inside a skew of 58.0 ps (second_pass_clocks.txt,
        routed and extracted), SRAM input hold +5.6 ps at FF in the table, and
        FULL and HALF hold met at FF by the whole sign-off run (estimate:
-       typical-only SRAM views). Third ECO run (second_pass_eco3_clocks.txt,
-       routed and extracted): SRAM clock pins -3.6 to +33.2 ps from the
+       typical-only SRAM views). Third and fourth ECO runs
+       (second_pass_eco3_clocks.txt, second_pass_eco4_clocks.txt, routed
+       and extracted): SRAM clock pins -3.6 to +33.2 ps from the
        CK_TX register mean at SS inside a skew of 57.5 ps, SRAM input hold
        +9.3 ps at FF in the table, and hold met at FF in every mode by the
        whole sign-off run (``SIGNOFF PASS``, same estimate). Met.

@@ -379,3 +379,8 @@ record.
   third run (slew 287.8 ps at SS and 272.0 ps at FF, clock pins 49.7 ps,
   IR 2.09% VDD and 2.12% VSS, 170.33 mW, 8,106.5 um2, 486,237 um). The
   swaps change no wire.
+- own scripts on the final database: SLVT share 15.6% of 54,002 cells
+  (15.5% before the swaps); scan shift passed (18 chains, 384 to 434
+  flip-flops, 7,609 in all); the clock table (runs/second_pass_eco4_clocks.txt)
+  has the third run's clock figures, and its own FULL setup figure at SS
+  moved from +0.3 to +7.2 ps.

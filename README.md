@@ -69,7 +69,7 @@ database, unless the run column names another.
 | CK_FAB insertion delay at SS | 350 ps or less | 197.9 ps (routed, extracted) | same table |
 | Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 57.5 ps, CK_FAB 29.3 ps (routed, extracted) | same table |
 | Clock-pin slew | 60 ps or less | 49.7 ps at TT | sign-off run |
-| SLVT share of cells | 32% or less | 15.5% of 54,002 cells | `scripts/slvt_share.py` on the final database |
+| SLVT share of cells | 32% or less | 15.6% of 54,002 cells | `scripts/slvt_share.py` on the final database |
 | Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.12% VSS (14.9 mV), at 170.33 mW | sign-off run |
 | Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest, 22.0 cycles worst | `tests/run_clock_pulse.sh`, bench `rate_switch`, commit 3000ffc |
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 9.05 cycles worst | bench `nak_latency`, commit 67de036 |
