@@ -69,3 +69,8 @@ min = 476.0
 [[goal]]
 figure = "bench_payload_half_gbps"
 min = 238.0
+
+# outline at RTL freeze: 3:2 die whose core holds the frozen netlist's cells and macros at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 39629.0
