@@ -8,33 +8,88 @@ passed=0
 failed=0
 failures=()
 
+# Steps run side by side, so each prints its result in one write when it ends, and
+# returns the status of its command.
 step() {
     local name=$1
     shift
     echo "== $name: $*"
     local start=$SECONDS
-    if "$@" >"build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "== $name passed in $((SECONDS - start)) s"
+    local status=0
+    "$@" >"build/ci/$name.log" 2>&1 || status=$?
+    local result
+    if [ "$status" -eq 0 ]; then
+        result="== $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "== $name FAILED in $((SECONDS - start)) s; last lines:"
-        tail -n 40 "build/ci/$name.log"
+        result="== $name FAILED in $((SECONDS - start)) s; last lines:
+$(tail -n 40 "build/ci/$name.log")"
     fi
-    grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "build/ci/$name.log" || true
+    local verdict
+    verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "build/ci/$name.log")
+    printf '%s\n' "$result" ${verdict:+"$verdict"}
+    return "$status"
 }
 
+count() {
+    if [ "$2" -eq 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$1")
+    fi
+}
+
+# The machine has 15 cores. make place takes the 8 of FLOW_CORES (flow/flow.mk) and the
+# mutants 5, which leaves 2 for the short steps (unit_tests runs two benches at once).
+# The clock pulse build runs verilator on 4 cores, so it waits for the mutants.
+step flow_place make place &
+place_pid=$!
+step signoff_bench make mutants SIGNOFF_JOBS=5 &
+bench_pid=$!
+
+# short steps, one at a time
 step model_tests make test
+count model_tests $?
 step unit_tests make unit
-step signoff_bench make mutants
-step clock_pulse bash tests/run_clock_pulse.sh
-step flow_place make place
-step signoff_early make early
-step floorplan_rules make check-floorplan
-step scan_shift make scan-shift
+count unit_tests $?
 step four_state make four-state
-step slvt_share make slvt-share
+count four_state $?
+
+wait "$bench_pid"
+count signoff_bench $?
+step clock_pulse bash tests/run_clock_pulse.sh
+count clock_pulse $?
+
+wait "$place_pid"
+place_status=$?
+count flow_place $place_status
+
+# steps on the placed database, alone on the machine, so the early run keeps SIGNOFF_JOBS (8)
+# Each make below is told that the placed database is old (-o), so that it does not
+# hash the stage stamps again. Four makes rewriting the same stamp files at once could
+# corrupt a stamp and start synthesis and placement over.
+placed=$(make -s --no-print-directory --eval='ci-placed: ; @echo $(PLACED_ODB)' ci-placed)
+placed_steps=(signoff_early floorplan_rules scan_shift slvt_share)
+if [ "$place_status" -eq 0 ]; then
+    step signoff_early make -o "$placed" early &
+    placed_pids=($!)
+    step floorplan_rules make -o "$placed" check-floorplan &
+    placed_pids+=($!)
+    step scan_shift make -o "$placed" scan-shift &
+    placed_pids+=($!)
+    step slvt_share make -o "$placed" slvt-share &
+    placed_pids+=($!)
+    for index in "${!placed_steps[@]}"; do
+        wait "${placed_pids[$index]}"
+        count "${placed_steps[$index]}" $?
+    done
+else
+    for name in "${placed_steps[@]}"; do
+        echo "not run: flow_place failed" >"build/ci/$name.log"
+        echo "== $name FAILED: not run, flow_place failed"
+        count "$name" 1
+    done
+fi
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
