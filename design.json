@@ -45,7 +45,7 @@
   },
   {
    "port": "ck_scan",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],

@@ -508,6 +508,11 @@ flit is lost, repeated or reordered by a switch. A write during a switch is
 held, and acted on when the switch completes. A write equal to the rate in use
 (or to the rate being switched to) starts nothing.
 
+While a switch is in progress, ``STATUS.switching`` is high and
+``STATUS.rate_half_active`` still gives the rate in use before the switch. The
+two bits change together when the switch completes, so a read never returns
+``switching`` high with the rate being switched to.
+
 Resets
 ------
 
@@ -543,10 +548,25 @@ before ``fab_in_ready`` falls are discarded by the link reset. Status words
 are ignored while the CK_FAB link reset is asserted. The partner link must be
 restarted with either reset.
 
+The CK_TX side leaves reset only after it has seen both pins high and the
+CK_FAB side in reset, and then waits three more CK_TX cycles. The first flit
+follows, and ``tx_valid`` rises no earlier than the 15th rising edge of CK_TX
+after the later pin rises.
+
 Scan
 ----
 
 With ``scan_mode`` high, every flip-flop clock comes from ``ck_scan``, the
 reset synchronizers pass the pins straight through, and both PHY clock enables
-are held low. ``scan_en`` selects shift. The chains and their lengths are
+are held low. The functional clocks then have no effect, whether they run or
+are stopped. ``scan_en`` selects shift. The chains and their lengths are
 listed in the plan.
+
+With ``scan_en`` low the flip-flops capture on ``ck_scan`` as in normal
+operation. A reset in scan mode must hold both pins low together for at least
+4 ``ck_scan`` cycles, because the synchronizers between the two sides are then
+clocked by ``ck_scan`` and keep values from before the reset until those
+cycles have passed. From the first ``ck_scan`` edge with ``rst_fab_n`` high,
+the configuration port follows section Configuration with ``ck_scan`` in place
+of CK_FAB: ``fab_in_cfg_ready`` is high, and a read is answered 2 to 4
+``ck_scan`` cycles after it is taken.

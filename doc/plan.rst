@@ -954,11 +954,14 @@ and checks the slot map of every flit against the tags of its words. It has
        late NAK copies, timer replay, ``link_down``
    * - ``rate_switch``
      - ten switches under traffic, pulse rule, 64-cycle limit, no flit lost,
-       repeated or reordered
+       repeated or reordered, then ``STATUS`` read back to back through six
+       more switches
    * - ``reset_fab``, ``reset_tx``
      - each reset alone in mid-burst, PHY clock stopped
    * - ``config``
-     - registers, credit limit writes, illegal tags
+     - registers, credit limit writes, illegal tags, then registers written
+       and read on ``ck_scan`` in scan mode with ``ck_fab`` stopped high and
+       then running
    * - ``backpressure``
      - queue wrap under back-pressure
    * - ``nak_latency``
@@ -970,6 +973,10 @@ and checks the slot map of every flit against the tags of its words. It has
    * - ``vectors``
      - CRC, FEC and flit functions of the testbench against the vectors of
        the reference model
+
+Every run also checks the first flit after each reset: ``tx_valid`` must not
+rise before the 15th CK_TX edge after both reset pins are high (Interface
+specification, section Resets).
 
 The sign-off bench at commit 67de036 gave the results below.
 
@@ -993,11 +1000,63 @@ The sign-off bench at commit 67de036 gave the results below.
    * - clock pulse test (10 switches, 6,820 pulses)
      - shortest high 470 ps, shortest low 471 ps
 
-The surviving mutants change either scan alone (``scan_mode_n`` at the CK_FAB
-root) or only timing that has no specified bound: the ``wr_gray`` reset one
-cycle later, the phase of the mailbox handshake, the first credit snapshot one
-cycle later, the start of ``tx_settle``, and ``rate_half_active`` during a
-switch.
+Six mutants survived at that commit. Three of them are now caught by the
+checks named below. The other three change nothing that the Interface
+specification fixes at the ports or in the registers, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Place
+     - Test or reason
+   * - 2
+     - ``vc_queue.sv`` line 46, ``wr_gray`` not cleared by the CK_FAB link
+       reset
+     - Not visible. ``wr_gray`` follows ``wr_ptr``, which the same reset
+       clears, so it reaches 0 one CK_FAB edge later. That edge cannot pass
+       the two synchronizer stages before the CK_TX side is in reset, and the
+       CK_TX side stays in reset until at least 6 CK_TX cycles after the
+       CK_FAB link reset starts (two synchronizer stages and the three-cycle
+       settle), by which time the stale value has left the synchronizer. The
+       arbiter, the only reader of the pointer, also grants nothing before
+       the first mailbox snapshot after the reset, which waits for the CK_FAB
+       side to leave reset, so stopping CK_FAB in the reset shows nothing
+       either.
+   * - 7
+     - ``mailbox.sv`` line 77, forward record held while the acknowledge is
+       low
+     - No specified effect. The record is also loaded while a rising request
+       is in flight, so CK_TX may take a newer record, and it is one CK_FAB
+       cycle old when the request falls, so a value written in that cycle
+       waits for the next handshake. No value is lost, and a value reaches
+       CK_TX at most one CK_FAB cycle later than its worst case without the
+       fault, well inside the 40 CK_FAB cycles of the specification.
+   * - 17
+     - ``fab_clock_root.sv`` line 12, scan mux pin A2 tied high
+     - ``config``, registers on ``ck_scan``. With ``ck_fab`` stopped high
+       CK_FAB has no edge and ``fab_in_cfg_ready`` stays low after the reset.
+       With ``ck_fab`` running the responses come on ``ck_fab`` edges and the
+       handshake checks fail.
+   * - 95
+     - ``rate_ctrl.sv`` line 67, ``rate_half_active`` cleared while the mux
+       changes over
+     - ``rate_switch``, ``STATUS`` through switches. A read in a switch to
+       FULL returns ``switching`` high with ``rate_half_active`` already 0.
+   * - 101
+     - ``link_reset.sv`` line 115, ``tx_settle`` cleared to 2
+     - Every run, first flit after a reset. ``tx_valid`` rises two CK_TX
+       edges earlier than without the fault, at the 13th edge after the
+       fastest resets.
+   * - 107
+     - ``mailbox.sv`` line 92, ``tx_cfg_update`` taken from the acknowledge
+       alone
+     - No specified effect. Only the first credit snapshot after a link
+       reset, and with it the first grant, comes one CK_TX cycle later. Words
+       already waiting then go into a later unit or flit. The specification
+       bounds no such latency, and every later snapshot and credit is
+       unchanged.
 
 Unit benches (``make unit``) check the fabric side and the crossings
 (``cdc_*`` and ``fab_*``) and the CK_TX pipeline (``tx_*``). Each of them is

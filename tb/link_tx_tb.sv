@@ -75,8 +75,11 @@ module link_tx_tb;
     .tx_data          (tx_data)
   );
 
+  // the stream is driven on ck_scan in scan mode
+  wire ck_stream = scan_mode ? ck_scan : ck_fab;
+
   fabric_driver #(.NUM_VC(NUM_VC)) driver (
-    .ck_fab           (ck_fab),
+    .ck_fab           (ck_stream),
     .rst_fab_n        (rst_fab_n),
     .rst_tx_n         (rst_tx_n),
     .fab_in_valid     (fab_in_valid),
@@ -110,10 +113,15 @@ module link_tx_tb;
   real tx_period = 0.941;
   int tx_period_ps = 941;
   bit tx_clocks_run = 1;
+  bit fab_clock_run = 1;
+  logic fab_clock_level = 0;
+  bit scan_clock_run = 0;
   string test = "workload";
   real watchdog_ns = 120000.0;
 
-  always #0.5 ck_fab = ~ck_fab;
+  // a stopped clock takes its stop level at the next half period, so no pulse is cut short
+  always #0.5 ck_fab = fab_clock_run ? ~ck_fab : fab_clock_level;
+  always #5.0 ck_scan = scan_clock_run ? ~ck_scan : 1'b0;
 
   task automatic run_ck_txf();
     real high;
@@ -144,6 +152,34 @@ module link_tx_tb;
       #(half);
     end
   endtask
+
+  // first flit after a reset
+  localparam int FIRST_FLIT_EDGES = 15;
+  int release_edges = 0;
+  bit release_armed = 0;
+  bit release_low_seen = 0;
+
+  always @(negedge rst_fab_n or negedge rst_tx_n or posedge scan_mode) begin
+    release_armed = 1;
+    release_low_seen = 0;
+    release_edges = 0;
+  end
+
+  // a short rst_fab_n pulse can leave tx_valid high for a few edges, so the rise is taken after a low sample
+  always @(posedge ck_txf) begin
+    if (!rst_fab_n || !rst_tx_n || scan_mode) begin
+      release_edges = 0;
+    end else if (release_armed) begin
+      if (tx_valid && release_low_seen) begin
+        if (release_edges < FIRST_FLIT_EDGES)
+          fail($sformatf("tx_valid rose at CK_TX edge %0d after both reset pins were high", release_edges));
+        release_armed = 0;
+      end else begin
+        release_low_seen = release_low_seen || !tx_valid;
+        release_edges++;
+      end
+    end
+  end
 
   // common steps
   task automatic finish_bench();
@@ -466,6 +502,10 @@ module link_tx_tb;
   task automatic test_rate_switch();
     logic [31:0] value;
     real deadline;
+    int base;
+    int switching_reads;
+    bit target;
+    bit done;
     partner.round_trip_flits = 16.0;
     partner.noise_percent = 5;
     start_link();
@@ -517,6 +557,32 @@ module link_tx_tb;
         fail($sformatf("STATUS %b after switch %0d", value[3:0], i));
       wait_fab_cycles(200 + $urandom_range(400));
     end
+
+    // STATUS polled through switches
+    base = partner.switches_done;
+    switching_reads = 0;
+    for (int i = 0; i < 6; i++) begin
+      target = (i % 2 == 0);
+      driver.cfg_write(REG_CONTROL, target);
+      done = 0;
+      for (int reads = 0; reads < 40 && !done; reads++) begin
+        read_register(REG_STATUS, value);
+        if (value[2]) begin
+          switching_reads++;
+          if (value[1] == target)
+            fail($sformatf("STATUS %b in a switch to %s: rate_half_active shows the new rate while switching",
+                           value[3:0], target ? "HALF" : "FULL"));
+        end else
+          done = value[1] == target;
+      end
+      if (!done)
+        fail($sformatf("STATUS never showed the switch to %s complete", target ? "HALF" : "FULL"));
+      wait_switches(base + i + 1);
+      wait_fab_cycles(100 + $urandom_range(200));
+    end
+    note($sformatf("%0d STATUS reads with switching high", switching_reads));
+    if (switching_reads == 0)
+      fail("no STATUS read fell inside a switch");
     finish_run();
   endtask
 
@@ -799,7 +865,95 @@ module link_tx_tb;
     partner.credit_hold[0] = 0;
     driver.quota[0] = -1;
     driver.vc_mask = '1;
+
+    scan_registers();
+    driver.data_percent = 60;
     finish_run();
+  endtask
+
+  localparam int SCAN_RESET_CYCLES = 4;
+
+  // configuration on ck_scan, with ck_fab stopped high and then running
+  task automatic scan_registers();
+    logic [31:0] value;
+    logic [31:0] written;
+    bit adjacent;
+    drain();
+    partner.status_enable = 0;
+
+    // into scan mode with both pins low and the functional clocks stopped
+    #($urandom_range(900) / 1000.0 + 0.05);
+    rst_fab_n = 0;
+    rst_tx_n = 0;
+    tx_clocks_run = 0;
+    fab_clock_level = 1;
+    fab_clock_run = 0;
+    #10.0;
+    scan_mode = 1;
+    scan_clock_run = 1;
+    repeat (SCAN_RESET_CYCLES) @(posedge ck_scan);
+    #($urandom_range(8000) / 1000.0 + 1.0);
+    rst_fab_n = 1;
+    rst_tx_n = 1;
+    @(posedge ck_scan);
+    #1.0;
+    if (!fab_in_cfg_ready) begin
+      fail("fab_in_cfg_ready low after the first ck_scan edge with rst_fab_n high in scan mode");
+      finish_bench();
+    end
+
+    expect_register(REG_ID, ID_VALUE, '1, "ID in scan mode");
+    expect_register(REG_CONTROL, 0, 32'h1, "CONTROL in scan mode");
+    expect_register(REG_REPLAY_TIMEOUT, REPLAY_TIMEOUT_RESET, 32'hFFFF, "REPLAY_TIMEOUT in scan mode");
+    expect_register(REG_REPLAY_LIMIT, REPLAY_LIMIT_RESET, 32'hF, "REPLAY_LIMIT in scan mode");
+    for (int v = 0; v < NUM_VC; v++)
+      expect_register(REG_CREDIT_LIMIT + 8'(v), CREDIT_LIMIT_RESET, 32'hFFF,
+                      $sformatf("CREDIT_LIMIT[%0d] in scan mode", v));
+    expect_register(REG_STATUS, 0, 32'hF, "STATUS in scan mode");
+    for (int a = 'h20; a <= 'h26; a++)
+      expect_register(8'(a), 0, 32'hFFFF, $sformatf("counter 0x%02h in scan mode", a));
+
+    // ck_fab runs in the second round and must change nothing
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        fab_clock_run = 1;
+      for (int i = 0; i < 3; i++) begin
+        written = $urandom;
+        driver.cfg_write(REG_REPLAY_TIMEOUT, written);
+        expect_register(REG_REPLAY_TIMEOUT, written, 32'hFFFF, "REPLAY_TIMEOUT written in scan mode");
+        written = $urandom;
+        driver.cfg_write_read(REG_REPLAY_LIMIT, written, value, adjacent);
+        if (value[3:0] != written[3:0] || !adjacent)
+          fail($sformatf("REPLAY_LIMIT read after its write in scan mode: %h, written %h, adjacent %0d", value[3:0],
+                         written[3:0], adjacent));
+        for (int v = 0; v < NUM_VC; v++) begin
+          written = $urandom;
+          driver.cfg_write_read(REG_CREDIT_LIMIT + 8'(v), written, value, adjacent);
+          if (value[11:0] != written[11:0])
+            fail($sformatf("CREDIT_LIMIT[%0d] read after its write in scan mode: %h, written %h", v, value[11:0],
+                           written[11:0]));
+        end
+      end
+    end
+
+    // every clock stopped low before scan_mode falls, so that no clock root sees an edge
+    fab_clock_level = 0;
+    fab_clock_run = 0;
+    scan_clock_run = 0;
+    #12.0;
+    scan_mode = 0;
+    #($urandom_range(900) / 1000.0 + 0.05);
+    rst_fab_n = 0;
+    rst_tx_n = 0;
+    fab_clock_run = 1;
+    tx_clocks_run = 1;
+    #(20.0 + $urandom_range(999) / 1000.0);
+    rst_tx_n = 1;
+    #($urandom_range(3000) / 1000.0);
+    rst_fab_n = 1;
+    partner.status_enable = 1;
+    wait_link_up();
+    expect_register(REG_REPLAY_TIMEOUT, REPLAY_TIMEOUT_RESET, 32'hFFFF, "REPLAY_TIMEOUT after scan mode");
   endtask
 
   task automatic test_backpressure();
