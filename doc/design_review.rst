@@ -299,3 +299,35 @@ views, so they are estimates.
      - model counterexample. The partner of every run fails a replayed flit
        that it has not received before, but no run is aimed at this case.
      - model only
+   * - V-1
+     - minor
+     - Six mutants survived the bench at commit 67de036 (27 of 30 and 17 of
+       20 caught), and no run toggled ``ck_scan``.
+     - The ``config`` run writes and reads registers on ``ck_scan`` in scan
+       mode, the ``rate_switch`` run reads ``STATUS`` through switches, and
+       every run checks the first flit after each reset. The Interface
+       specification now fixes those three behaviours.
+     - mutants 17, 95 and 101 caught (Plan, section on the testbench, table
+       of survivors); mutants 2, 7 and 107 change nothing that a port or
+       register shows, for the reasons given there
+     - 28 of 30 and 19 of 20 at commit 64a4864 (``signoff run --only
+       lock,design,bench,coverage,mutants``)
+   * - V-2
+     - minor
+     - At ``NUM_VC`` = 8 the ``backpressure`` run with seed 4 reads
+       ``CREDIT_ERRORS`` as 16 where the bench expects 17. The bench at
+       ``NUM_VC`` = 5 passes at every seed tried (50).
+     - none yet. Whether the bench or the RTL counts wrongly at 8 VCs has not
+       been found.
+     - ``backpressure`` at ``NUM_VC`` = 8, seed 4
+     - open. The delivered block has ``NUM_VC`` = 5; the statement above
+       that passing runs pass at 4, 5 and 8 holds for seeds 1 to 3 only
+   * - V-3
+     - minor
+     - In scan mode ``rst_tx_n`` does not clear ``tx_valid`` at once, and
+       each reset pin resets only its own side, where the Interface
+       specification, section Resets, says that either pin clears the
+       outputs at once.
+     - none. The scan test leaves scan mode before it asserts the resets.
+     - no run
+     - open
