@@ -325,9 +325,10 @@ views, so they are estimates.
    * - V-3
      - minor
      - In scan mode ``rst_tx_n`` does not clear ``tx_valid`` at once, and
-       each reset pin resets only its own side, where the Interface
-       specification, section Resets, says that either pin clears the
-       outputs at once.
+       each reset pin resets only its own side. The Interface specification,
+       section Resets, says that ``tx_valid`` falls at once with
+       ``rst_tx_n`` and that either pin resets the link, and does not set
+       scan mode apart.
      - none. The scan test leaves scan mode before it asserts the resets.
      - no run
      - open
