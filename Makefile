@@ -11,6 +11,8 @@ SIGNOFF_JOBS ?= 8
 all: place
 
 -include flow/flow.mk
+-include flow/records.mk
+-include flow/views.mk
 -include model/model.mk
 -include scripts/checks.mk
 

@@ -193,6 +193,14 @@ dict for {domain entries} $latencies {
       $latency [expr {$latency - $mean}]]
   }
 }
+puts $report ""
+
+# OpenSTA's own latency and skew, with the derates of the constraints
+sta::redirect_string_begin
+report_clock_latency -digits 1
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+puts $report [sta::redirect_string_end]
 close $report
 
 set report [open [file join $::env(REPORTS_DIR) clocks_${mode}_$corner.txt]]

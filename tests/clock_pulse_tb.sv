@@ -119,6 +119,19 @@ module clock_pulse_tb;
 
   assign clk_tx_probe = dut.clk_tx;
 
+  // per switch, from its write to the next switch's write
+  int row = -1;
+  real row_start[SWITCHES];
+  real row_end[SWITCHES];
+  real row_cycles[SWITCHES];
+  bit row_half[SWITCHES];
+  real row_high[SWITCHES];
+  real row_low[SWITCHES];
+  int row_flits[SWITCHES + 1];
+  int row_lost[SWITCHES + 1];
+  int row_duplicates[SWITCHES + 1];
+  int row_reordered[SWITCHES + 1];
+
   always @(clk_tx_probe) begin
     if (judging && last_edge >= 0) begin
       pulses++;
@@ -126,6 +139,10 @@ module clock_pulse_tb;
         shortest_high = $realtime - last_edge;
       if (clk_tx_probe == 1 && $realtime - last_edge < shortest_low)
         shortest_low = $realtime - last_edge;
+      if (row >= 0 && clk_tx_probe == 0 && $realtime - last_edge < row_high[row])
+        row_high[row] = $realtime - last_edge;
+      if (row >= 0 && clk_tx_probe == 1 && $realtime - last_edge < row_low[row])
+        row_low[row] = $realtime - last_edge;
       if ($realtime - last_edge < MIN_PULSE - 0.0005)
         fail($sformatf("CK_TX %0s pulse of %0.0f ps", clk_tx_probe ? "low" : "high", ($realtime - last_edge) * 1000.0));
     end
@@ -150,6 +167,36 @@ module clock_pulse_tb;
       fail($sformatf("half-rate enable changed to %b while ck_txh was high", half_enable_probe));
   end
 
+  function automatic void take_counts(input int index);
+    row_flits[index] = partner.flits_seen;
+    row_lost[index] = partner.flits_lost;
+    row_duplicates[index] = partner.duplicates;
+    row_reordered[index] = partner.out_of_sequence;
+  endfunction
+
+  task automatic print_switches();
+    real worst = 0;
+    int flits;
+    int lost;
+    int duplicated;
+    int reordered;
+    $display("switch  to    start_ns    end_ns  ck_txh_cycles  high_ps  low_ps  flits  lost  duplicated  reordered");
+    for (int i = 0; i < SWITCHES; i++) begin
+      flits = row_flits[i + 1] - row_flits[i];
+      lost = row_lost[i + 1] - row_lost[i];
+      duplicated = row_duplicates[i + 1] - row_duplicates[i];
+      reordered = row_reordered[i + 1] - row_reordered[i];
+      $display("%6d  %s %10.3f %10.3f %14.2f %8.0f %7.0f %6d %5d %11d %10d", i + 1, row_half[i] ? "HALF" : "FULL",
+               row_start[i], row_end[i], row_cycles[i], row_high[i] * 1000.0, row_low[i] * 1000.0,
+               flits, lost, duplicated, reordered);
+      if (row_cycles[i] > worst)
+        worst = row_cycles[i];
+    end
+    // the table recomputes the partner's own figure, so the two must agree
+    if (worst > partner.switch_worst_cycles + 0.001 || worst < partner.switch_worst_cycles - 0.001)
+      fail($sformatf("switch table worst %0.3f, partner worst %0.3f CK_TXH cycles", worst, partner.switch_worst_cycles));
+  endtask
+
   initial begin
     test_name = "clock_pulse";
     score_restart();
@@ -172,8 +219,23 @@ module clock_pulse_tb;
     repeat (300) @(posedge ck_fab);
     for (int i = 0; i < SWITCHES; i++) begin
       driver.cfg_write(REG_CONTROL, (i % 2 == 0));
-      while (partner.switches_done < i + 1 && $realtime < 100000.0)
+      while (partner.switches_done < i + 1 && $realtime < 100000.0) begin
+        // the start as the partner takes it, the later of the write and the last switch
+        if (partner.rate_write_time.size() != 0) begin
+          row_start[i] = partner.rate_write_time[0] > partner.switch_reference ? partner.rate_write_time[0]
+                         : partner.switch_reference;
+          row_half[i] = partner.rate_queue[0];
+          if (row != i) begin
+            row_high[i] = 1.0e9;
+            row_low[i] = 1.0e9;
+            take_counts(i);
+            row = i;
+          end
+        end
         @(posedge ck_fab);
+      end
+      row_end[i] = partner.switch_reference;
+      row_cycles[i] = (row_end[i] - row_start[i]) / partner.period_half;
       repeat (150 + $urandom_range(300)) @(posedge ck_fab);
     end
     if (partner.switches_done != SWITCHES)
@@ -183,6 +245,11 @@ module clock_pulse_tb;
     repeat (400) @(posedge ck_fab);
     if (total_pending() != 0)
       fail($sformatf("%0d words never delivered", total_pending()));
+    take_counts(SWITCHES);
+    if (row != SWITCHES - 1)
+      fail($sformatf("start of switch %0d never seen", row + 2));
+    else
+      print_switches();
     $display("%0d CK_TX pulses, shortest high %0.0f ps, shortest low %0.0f ps, worst switch %0.1f CK_TXH cycles",
              pulses, shortest_high * 1000.0, shortest_low * 1000.0, partner.switch_worst_cycles);
     if (error_count == 0)

@@ -18,7 +18,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "clock pulse test: build failed"; exit 1; }
 
 "$out/obj/Vclock_pulse_tb" > "$out/run.log" 2>&1
-grep -v '^- ' "$out/run.log" | tail -5
+grep -v '^- ' "$out/run.log" | tail -15
 if [ "$(grep -v '^- ' "$out/run.log" | tail -1)" != "BENCH PASS" ]; then
   echo "clock pulse test: FAIL"
   exit 1
