@@ -207,9 +207,15 @@ pass, and the SHIFT hold stage found 21 endpoints to repair here and 22
 there. The fourth run's database was built over several sessions, with
 stages kept from earlier commits and an earlier machine, and its stage
 databases are gone with that machine, so the stage where the two builds
-part could not be found. DETERMINISM
+part could not be found. A rerun of the global placement from this run's
+floorplan database, at the same 8 threads and under another load, wrote a
+database identical to the run's own byte for byte, so that stage repeats
+exactly on this machine. The parting then lies in what the scripts do not
+fix: the earlier machine's installation, or a stage of the fourth run's
+chain that was built before a later commit and kept.
 
 Hold at FF is 2.6 ps lower than in the fourth run and setup at SS 4 ps
-higher. Both rest on the SHIFT round's route of every net and the 128 swaps
-after it, which this run took and the fourth run did not in this form, so
-the differences are those of another route, not of a changed script.
+higher. Both rest on the SHIFT round's route of every net and the swaps after it, so
+the differences are those of another route, not of a changed script. The
+fourth run's chain took 15 swaps after the third run's SHIFT route, and
+this run 128 swaps after its own.

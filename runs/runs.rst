@@ -227,3 +227,27 @@ that check.
      -
      - 48,497 at synthesis
      - 20,025 at synthesis
+   * - clean-checkout run: ``make signoff`` from an empty build folder
+       (clean_checkout, clean_checkout_signoff.txt, clean_checkout_clocks.txt)
+     - RTL f34d972, flow ff4ce2c
+     - every stage, ECO rounds, GDS, whole sign-off run and own scripts:
+       ``SIGNOFF PASS``, 6 of 6 own scripts
+     - +13.0 / +13.0 (sign-off, extracted)
+     - 0
+     - +5.8 / +5.8 / +8.6 (FULL, HALF, SHIFT)
+     - 0
+     - 0 router violations; sign-off's routing, drc (85 windows) and lvs
+       passed
+     - 54,007 placed
+     - 8,107 cells and 13,483 macros
+   * - global-route and SHIFT hold stages with the ECO rounds' libraries
+       and the constraints after the parasitics (clean_checkout, trial)
+     - flow after ff4ce2c, on that run's clock-tree database
+     - global route with repair, SHIFT hold
+     - -52.5 before, +5.0 after (global route)
+     - 0
+     - +11.2 (FULL), SHIFT +4.3 before and +11.6 after, 29 delay cells
+     - 0
+     -
+     -
+     -
