@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_libraries
+read_ungated_libraries $::env(CORNERS)
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_constraints constraints/full.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layers {M5 M6}
 set_dont_use $::env(DONT_USE_CELLS)
@@ -20,6 +19,11 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# The port budgets take their reference register from the clock arrivals (the register
+# nearest the mean), so the constraints are read once the routes' parasitics are in, as
+# the ECO rounds and sign-off read them.
+read_constraints constraints/full.sdc
 puts "before repair:"
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_libraries
+read_ungated_libraries $::env(CORNERS)
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_constraints constraints/shift.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layers {M5 M6}
 set_dont_use $::env(DONT_USE_CELLS)
@@ -17,8 +16,10 @@ if {![grt::have_routes]} {
 # SHIFT hold
 # The global-route stage repairs hold with the FULL constraints and scan_en free. Shift
 # adds the tester's port budgets on CK_SCAN, so its input and output hold misses are
-# repaired here, before detailed routing, where a later repair would cost a full route.
+# repaired here, before detailed routing. The constraints are read once the routes'
+# parasitics are in (reason in 5_1_global_route.tcl).
 estimate_parasitics -global_routing
+read_constraints constraints/shift.sdc
 puts "before repair:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -2,107 +2,17 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] split_loads.tcl]
 
-# One round of timing repair on the routed database, in one mode at one corner, as
-# sign-off times them: a session has one corner's libraries and parasitics, since with
-# several loaded a clock behind the tx clock mux takes the slow latency at the fast
-# corner too, and a round then repairs hold misses that sign-off does not see. (The
-# FULL round of the second pass, with both corners, the stock libraries and the
-# constraints read before the extraction, read -23.8 ps where sign-off read +5.4 ps;
-# which of the three made the difference was not measured.) The slow
-# corner repairs setup, the fast corner hold, and both the slew limit. The nets of cells
-# that were added, resized or moved lose their wires; the detailed route then routes
-# every net again (67 to 77 min on the second pass), since it takes no partial route.
-set mode $::env(FLOW_MODE)
-set corner $::env(FLOW_CORNER)
-# The clock gates' CLK to GCLK arcs carry a condition on ENA and SE, under which OpenSTA
-# passes no rising edge once SE is held at 1 by case analysis, as in SHIFT: the registers
-# behind the gates would go untimed, and the port budgets' mean arrival would leave them
-# out. A run-time copy of each sequential library drops that condition, as sign-off does.
-proc read_corner {corner} {
-  set dir [file join $::env(OBJECTS_DIR) lib_ungated]
-  file mkdir $dir
-  foreach file $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *_SEQ_* [file tail $file]]} {
-      set in [open $file]
-      set text [read $in]
-      close $in
-      set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-      if {$count == 0} {
-        puts "\[ERROR\] $file: no conditional clock gate arc found"
-        exit 1
-      }
-      set file [file join $dir [file tail $file]]
-      set out [open $file w]
-      puts -nonewline $out $text
-      close $out
-    }
-    read_liberty -corner $corner $file
-  }
-}
-define_corners $corner
-read_corner $corner
-read_db $::env(FLOW_INPUT)
-set ::clock_tree_built 1
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-# The delay cells carry xp in their names and fall under the platform's list.
-unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
+# One round of timing repair on the routed database. The slow corner repairs setup, the
+# fast corner hold, and both the slew limit. The nets of cells that were added, resized or
+# moved lose their wires, and the detailed route routes those nets; every other net keeps
+# its wires, which the router takes as they are (its first three passes rip up no routed
+# net).
+set round 5_3_eco_$::env(FLOW_MODE)_$::env(FLOW_CORNER)
+source [file join [file dirname [info script]] eco_session.tcl]
 set block [ord::get_db_block]
-set round 5_3_eco_${mode}_$corner
 # A repair aims this far past zero, for the wires of the new cells, which are
 # estimated until the round's own route.
 set margin 10
-
-# The names that the final database takes, so that every net reads its parasitics.
-source [file join [file dirname [info script]] names.tcl]
-puts "names rewritten: [rewrite_names]"
-
-define_process_corner -ext_model_index 0 X
-
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) $::round.spef]
-  write_spef $spef
-  read_spef -corner $::corner $spef
-}
-
-# The port budgets take their reference register from the clock arrivals (the register
-# nearest the mean), so the constraints are read once the wires' parasitics are in, as
-# sign-off reads them.
-extract
-read_constraints constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-
-# The constraints are checked before any change, so that a round stops before its
-# route and not after. In SHIFT the CK_FAB registers keep CK_FAB beside CK_SCAN through
-# the fabric clock's root mux (1,548 clock pins on the second pass), which sign-off's
-# own check accepts; only there is the check for several clocks left out.
-proc check_mode_constraints {} {
-  set checks {-unconstrained_endpoints -no_clock -loops -generated_clocks}
-  if {$::mode ne "shift"} {
-    lappend checks -multiple_clock
-  }
-  sta::redirect_string_begin
-  check_setup {*}$checks
-  set log [sta::redirect_string_end]
-  if {$log ne ""} {
-    puts $log
-    puts "\[ERROR\] the constraints leave endpoints or registers unconstrained"
-    exit 1
-  }
-}
-check_mode_constraints
-
-proc report_slack {label} {
-  puts "$label ($::mode, $::corner):"
-  if {$::corner eq "slow"} {
-    report_worst_slack -max -digits 1
-    report_tns -digits 1
-  } else {
-    report_worst_slack -min -digits 1
-    report_tns -min -digits 1
-  }
-}
 
 proc placement {} {
   set cells {}
@@ -114,8 +24,8 @@ proc placement {} {
 
 report_slack "before repair"
 
-# Any change costs a detailed route, which routes the whole design again, so a database
-# with nothing to repair goes through unchanged.
+# Any change costs a detailed route, so a database with nothing to repair goes through
+# unchanged.
 if {$corner eq "slow"} {
   set clean [expr {[worst_slack -max] >= 0}]
 } else {
@@ -131,8 +41,6 @@ if {[string match *VIOLATED* $slew_report]} {
 }
 if {$clean} {
   puts "nothing to repair"
-  # The input file itself: a database written after an extraction loses wires in
-  # the GDS (see the end of this script).
   file copy -force $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)
   exit 0
 }
@@ -175,9 +83,25 @@ if {$corner eq "slow"} {
 }
 
 
+# Cells that the repair left as they were are locked while the new and resized ones are
+# legalized. Otherwise the legalizer places every cell anew, even where it lands on the
+# same site, the global router then takes every net as changed and destroys its wires
+# (35,629 of 55,552 nets in a trial on the clean-checkout run's detailed route), and the
+# detailed route routes the whole design again. Mirroring is left out for the same reason.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-optimize_mirroring
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # wires of every net on a cell that is new, resized or moved
@@ -231,7 +155,8 @@ check_mode_constraints
 report_design_area
 
 # the slack after the round, on the wires as routed; this session writes nothing more
-extract
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slack "after repair"
 report_check_types -max_slew -max_capacitance -violators
 

@@ -6,83 +6,18 @@ source [file join [file dirname [info script]] load.tcl]
 # - At the slow corner it repairs setup, swapping the cells of the paths under +5 ps
 #   (the third ECO run ended at +0.3 ps in FULL with swaps on failing paths only). Only
 #   when swaps cannot meet setup does it hand the swapped database to the general round
-#   (5_3_eco.tcl), which resizes and buffers and routes the changed nets, and with them
-#   the whole design. On the second pass the route of the SHIFT round moved FULL setup
-#   at SS from +6.6 to -1.5 ps, so swaps are tried first.
+#   (5_3_eco.tcl), which resizes and buffers and routes the changed nets. On the second
+#   pass the route of the SHIFT round moved FULL setup at SS from +6.6 to -1.5 ps, so
+#   swaps are tried first.
 # - At both corners it repairs the SDC's slew limit, swapping the drivers of the nets
 #   over it. The same route left two buffers, each driving about 73 loads, over the
 #   limit by up to 11 ps at FF; the swaps mended SS but not FF, where the wire made the
 #   slew. A miss that swaps cannot mend goes to the general round too, which buffers.
 # - At the fast corner it also times hold in its mode, since the setup swaps can take
 #   hold away; a hold miss goes to the general round, which repairs hold and routes.
-#
-# The session is set up as in 5_3_eco.tcl: one corner, sequential libraries without the
-# clock gates' conditional arcs, the final names, and the constraints read after the
-# extraction (reasons there).
-set mode $::env(FLOW_MODE)
-set corner $::env(FLOW_CORNER)
-set round 5_3_eco_${mode}_$corner[expr {$corner eq "fast" ? "_slew" : ""}]
 
-proc read_corner {corner} {
-  set dir [file join $::env(OBJECTS_DIR) lib_ungated]
-  file mkdir $dir
-  foreach file $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *_SEQ_* [file tail $file]]} {
-      set in [open $file]
-      set text [read $in]
-      close $in
-      set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-      if {$count == 0} {
-        puts "\[ERROR\] $file: no conditional clock gate arc found"
-        exit 1
-      }
-      set file [file join $dir [file tail $file]]
-      set out [open $file w]
-      puts -nonewline $out $text
-      close $out
-    }
-    read_liberty -corner $corner $file
-  }
-}
-define_corners $corner
-read_corner $corner
-read_db $::env(FLOW_INPUT)
-set ::clock_tree_built 1
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] names.tcl]
-puts "names rewritten: [rewrite_names]"
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) $round.spef]
-write_spef $spef
-read_spef -corner $corner $spef
-read_constraints constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-# as in 5_3_eco.tcl: in SHIFT the CK_FAB registers keep CK_FAB beside CK_SCAN
-set checks {-unconstrained_endpoints -no_clock -loops -generated_clocks}
-if {$mode ne "shift"} {
-  lappend checks -multiple_clock
-}
-sta::redirect_string_begin
-check_setup {*}$checks
-set log [sta::redirect_string_end]
-if {$log ne ""} {
-  puts $log
-  puts "\[ERROR\] the constraints leave endpoints or registers unconstrained"
-  exit 1
-}
-
-proc report_setup {label} {
-  puts "$label ($::mode, $::corner):"
-  if {$::corner eq "slow"} {
-    report_worst_slack -max -digits 1
-    report_tns -digits 1
-  } else {
-    report_worst_slack -min -digits 1
-    report_tns -min -digits 1
-  }
-}
+set round 5_3_eco_$::env(FLOW_MODE)_$::env(FLOW_CORNER)[expr {$::env(FLOW_CORNER) eq "fast" ? "_slew" : ""}]
+source [file join [file dirname [info script]] eco_session.tcl]
 
 # threshold flavours, slowest first
 set flavours {R L SL}
@@ -165,7 +100,7 @@ proc report_electrical {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-report_setup "before repair"
+report_slack "before repair"
 report_electrical "before repair"
 set changed 0
 
@@ -184,7 +119,7 @@ if {$corner eq "slow"} {
       }
     }
     puts "setup pass $pass: $count cells swapped"
-    report_setup "after setup pass $pass"
+    report_slack "after setup pass $pass"
     incr changed $count
     if {$count == 0} {
       break
@@ -225,36 +160,18 @@ puts "threshold swaps: [llength $swapped]"
 foreach swap $swapped {
   puts "  [lindex $swap 0] [lindex $swap 1] -> [lindex $swap 2]"
 }
-report_setup "after repair"
+report_slack "after repair"
 report_electrical "after repair"
 
-# This session has extracted the wires, and a database written after an extraction
-# loses wires in the GDS (5_3_eco.tcl). So the swaps are made again in a fresh session on
-# the input database, which writes the round's database; with no swap, the input file
-# is taken as it is.
+# The swaps only change masters of the same outline and pins, so every wire stays.
 proc write_swapped {input output} {
   if {![llength $::swapped]} {
     puts "nothing to repair"
     file copy -force $input $output
     return
   }
-  set script [file join $::env(RESULTS_DIR) ${::round}_swaps.tcl]
-  set out [open $script w]
-  puts $out "# threshold swaps of round $::round, written by 5_3_eco_swap.tcl"
-  puts $out "read_db [list $input]"
-  puts $out "set block \[ord::get_db_block\]"
-  foreach swap $::swapped {
-    lassign $swap name from to
-    puts $out "set inst \[\$block findInst [list $name]\]"
-    puts $out "if {\[\[\$inst getMaster\] getName\] ne \"$from\" || !\[\$inst swapMaster \[\[ord::get_db\] findMaster $to\]\]} { puts {\[ERROR\] swap failed: $name}; exit 1 }"
-  }
-  puts $out "check_placement -verbose"
-  puts $out "write_db [list $output]"
-  close $out
-  if {[catch {exec openroad -exit -no_init -no_splash $script >@ stdout 2>@ stderr} message]} {
-    puts "\[ERROR\] the swaps could not be written: $message"
-    exit 1
-  }
+  check_placement -verbose
+  write_db $output
 }
 
 report_design_area

@@ -125,8 +125,8 @@ FINAL_GDS = $(FINAL_DIR)/6_final.gds
 # see the delay cells of the hold rounds. A round with nothing to repair passes its
 # database on unchanged (a copy keeps its input's date, so the recipe dates it anew, else
 # make would run the round again each time). A round that adds, resizes or moves cells
-# takes the wires off their nets, and the detailed route then routes the whole design
-# again (58.6 to 77 min on the second pass). A round at SS repairs setup and slew, and the last three rounds slew
+# takes the wires off their nets, and the detailed route routes those nets. A round at
+# SS repairs setup and slew, and the last three rounds slew
 # and hold at FF in each mode, since the setup swaps can take hold away; each first by
 # threshold swaps that keep every wire (5_3_eco_swap.tcl), and goes on to 5_3_eco.tcl
 # only for what the swaps leave.
@@ -135,7 +135,7 @@ eco_name = 5_3_eco_$(subst :,_,$(1))
 eco_script = $(if $(filter %:slow %:slew,$(1)),flow/5_3_eco_swap.tcl)
 
 define eco_stage
-$(FLOW_DIR)/stamps/$(call eco_name,$(1)): $(2) $(call eco_script,$(1)) flow/5_3_eco.tcl flow/split_loads.tcl flow/names.tcl flow/load.tcl flow/port_buffers.tcl flow/config.mk $(FLOW_SDC) constraints/$(firstword $(subst :, ,$(1))).sdc FORCE
+$(FLOW_DIR)/stamps/$(call eco_name,$(1)): $(2) $(call eco_script,$(1)) flow/5_3_eco.tcl flow/eco_session.tcl flow/extract.tcl flow/split_loads.tcl flow/names.tcl flow/load.tcl flow/port_buffers.tcl flow/config.mk $(FLOW_SDC) constraints/$(firstword $(subst :, ,$(1))).sdc FORCE
 	$$(content_hash)
 
 $(FLOW_DIR)/$(call eco_name,$(1)).odb: $(FLOW_DIR)/stamps/$(call eco_name,$(1))

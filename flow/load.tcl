@@ -11,6 +11,42 @@ proc read_libraries {} {
   }
 }
 
+# The clock gates' CLK to GCLK arcs carry a condition on ENA and SE, under which OpenSTA
+# passes no rising edge once SE is held at 1 by case analysis, as in SHIFT: the registers
+# behind the gates would go untimed, and the port budgets' mean arrival would leave them
+# out. The stages from the global route on read a run-time copy of each sequential
+# library without that condition, as sign-off does.
+proc ungated_library {file} {
+  if {![string match *_SEQ_* [file tail $file]]} {
+    return $file
+  }
+  set dir [file join $::env(OBJECTS_DIR) lib_ungated]
+  file mkdir $dir
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$count == 0} {
+    puts "\[ERROR\] $file: no conditional clock gate arc found"
+    exit 1
+  }
+  set copy [file join $dir [file tail $file]]
+  set out [open $copy.[pid] w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
+proc read_ungated_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner [ungated_library $file]
+    }
+  }
+}
+
 # Any warning while reading means a name that matches nothing or a command
 # that did not take, so the stage stops there.
 proc read_constraints {sdc} {
