@@ -83,25 +83,15 @@ if {$corner eq "slow"} {
 }
 
 
-# Cells that the repair left as they were are locked while the new and resized ones are
-# legalized. Otherwise the legalizer places every cell anew, even where it lands on the
-# same site, the global router then takes every net as changed and destroys its wires
+# The legalizer places every cell anew, even where it lands on the same site, so the
+# global router takes the nets of all of them as changed and destroys their wires
 # (35,629 of 55,552 nets in a trial on the clean-checkout run's detailed route), and the
-# detailed route routes the whole design again. Mirroring is left out for the same reason.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# detailed route routes them again. With the unchanged cells locked, the route kept
+# their wires but stopped in its third iteration on DRT-1231 (no access point for the SI
+# pin of an unchanged scan flop), so the cells stay free until that is mended.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+optimize_mirroring
 check_placement -verbose
 
 # wires of every net on a cell that is new, resized or moved
