@@ -147,6 +147,9 @@ report_design_area
 # the slack after the round, on the wires as routed; this session writes nothing more
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) ${round}_routed.spef]
+write_spef $spef
+read_spef -corner $corner $spef
 report_slack "after repair"
 report_check_types -max_slew -max_capacitance -violators
 
