@@ -308,7 +308,7 @@ views, so they are estimates.
        every run checks the first flit after each reset. The Interface
        specification now fixes those three behaviours.
      - mutants 17, 95 and 101 caught (Plan, section on the testbench, table
-       of survivors); mutants 2, 7 and 107 change nothing that a port or
+       of survivors); mutants 2, 7 and 107 (108 in later runs) change nothing that a port or
        register shows, for the reasons given there
      - 28 of 30 and 19 of 20 at commit 64a4864 (``signoff run --only
        lock,design,bench,coverage,mutants``)

@@ -1001,7 +1001,9 @@ The sign-off bench at commit 67de036 gave the results below.
      - shortest high 470 ps, shortest low 471 ps
 
 Six mutants survived at that commit. Three of them are now caught by the
-checks named below. The other three change nothing that the Interface
+checks named below. The numbers are those of that commit's draw; a mutant
+keeps its place but can take another number in a later run (the last one
+below was 108 in the CI run of commit 04cc1d7). The other three change nothing that the Interface
 specification fixes at the ports or in the registers, for the reasons given.
 
 .. list-table::

@@ -98,8 +98,9 @@ ECO rounds
      - none
      - unchanged
 
-The SHIFT round's route took FULL setup at SS from +5.0 ps (global-route
-estimate before the detailed route) to -58.6 ps. Its first iteration found
+After the SHIFT round's route FULL setup at SS read -58.6 ps. The global
+route had estimated +5.0 ps; no round timed setup between the detailed route
+and the SHIFT round, so the share of each route is not known. Its first iteration found
 14,291 violations, as many as the first iteration of the detailed route
 (14,164), although the round had taken the wires off 592 nets only. A later
 trial found the cause (runs/eco_incremental.rst): the round's detailed

@@ -241,7 +241,7 @@ that check.
      - 54,007 placed
      - 8,107 cells and 13,483 macros
    * - global-route and SHIFT hold stages with the ECO rounds' libraries
-       and the constraints after the parasitics (clean_checkout, trial)
+       and the constraints after the parasitics (eco_incremental)
      - flow after ff4ce2c, on that run's clock-tree database
      - global route with repair, SHIFT hold
      - -52.5 before, +5.0 after (global route)
@@ -249,5 +249,16 @@ that check.
      - +11.2 (FULL), SHIFT +4.3 before and +11.6 after, 29 delay cells
      - 0
      -
+     -
+     -
+   * - ECO SHIFT round with the unchanged cells locked while legalizing
+       (eco_incremental)
+     - flow 04cc1d7, on the clean-checkout run's detailed route
+     - ECO SHIFT round, detailed route stopped on DRT-1231 in iteration 2
+     -
+     -
+     - -5.9 before repair
+     -
+     - 722, 276 after iterations 0 and 1
      -
      -

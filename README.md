@@ -10,32 +10,31 @@ modes (FULL, HALF, SHIFT) on one database.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of the signed-off database (fourth ECO
-run on the second pass, 243.81 x 162.54 um, RTL of commit f34d972, flow of
-5164f81), drawn from its GDS by `make routed-picture`: M2 grey, M3 light
-blue, M4 green, M5 orange, M6 red, M7 purple, and the M8 and M9 straps as
-dark outlines. The eight replay SRAMs fill the middle band and the eight
-queue register files the south row. runs/placed.png is the placed design,
-with the flip-flops coloured by unit.
+The picture is the routed layout of the clean-checkout run (commit ff4ce2c,
+RTL of f34d972, 243.81 x 162.54 um), drawn from its GDS by `make
+routed-picture`: M2 grey, M3 light blue, M4 green, M5 orange, M6 red, M7
+purple, and the M8 and M9 straps as dark outlines. The eight replay SRAMs
+fill the middle band and the eight queue register files the south row.
+runs/placed.png is the placed design, with the flip-flops coloured by unit.
 
-The design is signed off. The whole run of `signoff run
-signoff/link_tx.toml` on the final database of the fourth ECO run reads
-`SIGNOFF PASS link_tx: 28 passed` (runs/second_pass_eco4_signoff.txt,
-runs/second_pass_eco.rst), with no pending row. How it got there:
+The design is signed off. One `make signoff` from a fresh clone of commit
+ff4ce2c, on an empty build folder, built every stage, took the ECO rounds
+and read `SIGNOFF PASS link_tx: 28 passed`, with no pending row, and every
+own script passed (`signoff: 6 passed, 0 failed`, 3 h 50 min;
+runs/clean_checkout.rst, runs/clean_checkout_signoff.txt). The commits after
+it change the flow scripts from the global route on, the bench and the
+records; the flow changes have been tried on that run's databases but have
+had no clean-checkout run of their own. How the design got there:
 
 - On the second pass (runs/second_pass.rst) every check passed except hold
-  in SHIFT, which one scan input missed by 9.3 ps at FF (`SIGNOFF OPEN`).
-- The first ECO run on that database closed that miss but read
-  `SIGNOFF FAIL`. Its rounds wrote their databases after an extraction,
-  which drops the router's patches (routing, drc, lvs). Its SHIFT round's
-  route, a route of every net, also took two nets of 72 and 74 loads over
-  the 320 ps slew limit at FF (electrical).
-- The third ECO run writes no database after an extraction. Before the
-  route it splits the loads of 11 nets within 75% of the slew limit
-  behind 48 buffers. It met every check, with FULL setup at +0.3 ps.
-- The fourth ECO run keeps the third's routed database and swaps 15 cells
-  to a faster threshold flavour, which brings FULL setup to +9.0 ps at SS,
-  then times hold again at FF in every mode. It met every check.
+  in SHIFT, which one scan input missed by 9.3 ps at FF.
+- The ECO rounds (runs/second_pass_eco.rst) repair the routed database one
+  mode and corner a session, first by threshold swaps that keep every wire.
+  The first ECO run wrote its databases after an extraction, which drops
+  the router's patches, and its route took two nets over the slew limit.
+  The third and fourth runs mended both and read `SIGNOFF PASS` on a
+  database built stage by stage over several sessions.
+- The clean-checkout run repeats that from the sources alone.
 
 ## RTL freeze
 
@@ -53,32 +52,36 @@ worse than the same flow on the frozen RTL (runs/second_pass.rst).
 
 ## Targets
 
-Figures come from the whole sign-off run on the final database of the
-fourth ECO run (`SIGNOFF PASS`, flow of commit 5164f81, RTL of f34d972,
-runs/second_pass_eco4_signoff.txt) and from the own scripts on that
-database, unless the run column names another.
+Figures come from the clean-checkout run (`make signoff` from an empty build
+folder, commit ff4ce2c, RTL of f34d972): from its sign-off step
+(runs/clean_checkout_signoff.txt) and its own scripts, unless the run
+column names another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Payload throughput, full rate | 476 Gb/s | 476.09 Gb/s | bench `workload`, sign-off run |
-| Payload throughput, half rate | 238 Gb/s | 238.04 Gb/s | bench `workload_half`, sign-off run |
-| Setup at SS, routed | met | +9.0 ps FULL, +9.0 ps HALF, +10.9 ps SHIFT | sign-off run |
-| Hold at FF, routed | met | +8.4 ps FULL, +8.4 ps HALF, +8.75 ps SHIFT | sign-off run |
-| Slew, every pin | 320 ps or less | 287.8 ps at SS, 272.0 ps at FF | sign-off run |
-| CK_TX insertion delay at SS, mux included | 350 ps or less | 319.8 ps FULL, 317.2 ps HALF (routed, extracted) | `make clocks-final`, runs/second_pass_eco4_clocks.txt |
-| CK_FAB insertion delay at SS | 350 ps or less | 197.9 ps (routed, extracted) | same table |
-| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 57.5 ps, CK_FAB 29.3 ps (routed, extracted) | same table |
-| Clock-pin slew | 60 ps or less | 49.7 ps at TT | sign-off run |
-| SLVT share of cells | 32% or less | 15.6% of 54,002 cells | `scripts/slvt_share.py` on the final database |
-| Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.12% VSS (14.9 mV), at 170.33 mW | sign-off run |
-| Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest, 22.0 cycles worst | `tests/run_clock_pulse.sh`, bench `rate_switch`, commit 3000ffc |
+| Payload throughput, full rate | 476 Gb/s | 476.09 Gb/s | bench `workload`, sign-off step |
+| Payload throughput, half rate | 238 Gb/s | 238.04 Gb/s | bench `workload_half`, sign-off step |
+| Die area, outline at RTL freeze | 39,629.0 um2 or less | 39,629 um2 (243.81 x 162.54 um) | sign-off step, goals |
+| Setup at SS, routed | met | +13.0 ps in FULL, HALF and SHIFT | sign-off step |
+| Hold at FF, routed | met | +5.8 ps FULL, +5.8 ps HALF, +8.6 ps SHIFT | sign-off step |
+| Slew, every pin | 320 ps or less | 287.8 ps at SS, 251.8 ps at FF | sign-off step |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 321.6 ps FULL, 319.0 ps HALF (routed, extracted) | `make clocks-final`, runs/clean_checkout_clocks.txt |
+| CK_FAB insertion delay at SS | 350 ps or less | 196.4 ps (routed, extracted) | same table |
+| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 59.2 ps, CK_FAB 28.2 ps (routed, extracted) | same table |
+| Clock-pin slew | 60 ps or less | 50.8 ps at TT | sign-off step |
+| SLVT share of cells | 32% or less | 15.6% of 54,007 cells | `scripts/slvt_share.py` |
+| Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.12% VSS (14.9 mV), at 170.36 mW | sign-off step |
+| Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest (zero delay), 21.98 cycles worst | `tests/run_clock_pulse.sh`, commit db6db6e, runs/rate_switch.rst |
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 9.05 cycles worst | bench `nak_latency`, commit 67de036 |
-| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/second_pass_eco4_clocks.txt (routed, SS and FF) | `make clocks-final` |
-| Coverage of lines and branches | 90% | 99.6% of lines, 97.3% of branches | sign-off run |
+| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/clock_table.rst (routed, SS and FF) | `make clock-table` on the clean-checkout run's database |
+| Coverage of lines and branches | 90% | 99.56% of lines, 97.25% of branches | sign-off step |
 
-The setup rounds aim at +5 ps on top of the constraints' 28 ps of setup
-uncertainty on CK_TXF and 5% late derate; the worst setup path at SS is
-now the input `fab_in_vc[3]` in FULL and HALF.
+The rate-switch rule is measured, as the plan defines it, in zero-delay
+simulation on the CK_TX net. On the routed database the CK_TX low phase in
+FULL is shorter: 429.8 ps at the register clock pins and 452.4 ps at the mux
+output at SS without derate (runs/rate_switch.rst), because every cell of
+the mux and tree falls more slowly than it rises. That figure stands in
+signoff/pending under its own key. Sign-off's pulse-width check passes.
 
 The clock figures come from the routed database with extracted wires and
 the typical-only SRAM views, so the SRAM pins' figures are estimates. The
@@ -110,11 +113,12 @@ and the `signoff` command, which is the project's sign-off. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench, coverage and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database, the floorplan and scan rules, and the own checks below |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench, coverage and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database, the floorplan and scan rules, and the own checks below. Placement and the mutants run side by side from the start, the short steps beside them, and the steps on the placed database together; clean clones with an empty HOME took 24.7 min and 33.8 min on a machine that was running the flow beside them (39 min with the steps in sequence) |
 | `make place` | synthesis through global placement and repair, one database per stage under `build/flow` |
 | `make cts cts-report` | the clock-tree stage and the insertion and skew table for FULL and HALF at SS and FF |
-| `make grt route eco final gds` | global route with repair in FULL, hold repair in SHIFT, detailed route, the ECO rounds, the final database and netlist, the GDS. The ECO rounds run one mode and corner a session: hold at FF in SHIFT, FULL and HALF, then setup (to +5 ps) and slew at SS, then slew and hold at FF in each mode, by threshold swaps that keep every wire. A round that adds, resizes or moves cells first splits the loads of nets within 75% of the slew limit, then routes the whole design again (58.6 min on 14 threads in the third ECO run). A round with nothing to repair passes its database on unchanged. `ECO=0` takes the detailed route's database instead |
+| `make grt route eco final gds` | global route with repair in FULL, hold repair in SHIFT, detailed route, the ECO rounds, the final database and netlist, the GDS. The ECO rounds run one mode and corner a session: hold at FF in SHIFT, FULL and HALF, then setup (to +5 ps) and slew at SS, then slew and hold at FF in each mode, by threshold swaps that keep every wire. A round that adds, resizes or moves cells first splits the loads of nets within 75% of the slew limit, then legalizes, which takes the wires off most nets, and routes them again (62.5 min on 14 threads in the clean-checkout run; runs/eco_incremental.rst). A round with nothing to repair passes its database on unchanged. `ECO=0` takes the detailed route's database instead |
 | `make clocks-final` | the insertion and skew table from the final database with extracted wires |
+| `make rate-switch-sta clock-table` | the enable checks and CK_TX pulse widths at SS and FF in each mode, and the clock table, from a routed database (`RECORD_INPUT`), for runs/rate_switch.rst and runs/clock_table.rst |
 | `make signoff` | GDS, then `signoff run signoff/link_tx.toml` and the own checks on the final database, with one summary line |
 | `make routed-picture` | the routed picture above, from the final GDS |
 | `make scan-shift four-state slvt-share` | own checks: a shift through every scan chain of the placed netlist, a four-state simulation of each reset, the SLVT share |
@@ -129,24 +133,35 @@ holds every generated file and is not committed.
 
 ## Known weaknesses
 
-Found in this flow by its own runs and not yet mended:
+Found by the project's own runs, probes and review, and not yet mended:
 
-- The load split before an ECO route is judged on the routed wires that
-  the route is about to replace. On the third ECO run the worst slew after
-  the route was 287.8 ps at SS, under the limit; no margin is proved for
-  another run.
-- A hold miss that the last rounds at FF find goes to the general round,
-  which routes the whole design again; no setup round follows that route.
-  The fourth ECO run found none.
-- The SHIFT hold stage before the detailed route (5_1_shift_hold) and the
-  global-route stage read the stock sequential libraries, under which the
-  registers behind a clock gate are untimed in SHIFT, and read the
-  constraints before any parasitics, so the port budgets take their
-  reference register from arrivals without wires. The ECO rounds do
-  neither; these stages are not changed on the second pass's database,
-  since a change reruns the detailed route.
-- 5_3_eco_swap.tcl repeats the session set-up of 5_3_eco.tcl (libraries,
-  names, extraction, constraints), so that a change to the swap rounds did
-  not rerun the SHIFT round and its route.
-- Any round that changes a cell costs a whole detailed route (58.6 to 77 min on 12 or 14
-  threads); the router takes no partial route here.
+- The flow changes after ff4ce2c have been tried on the clean-checkout run's
+  databases but have had no `make signoff` of their own: the global-route
+  and SHIFT hold stages read the same libraries as the ECO rounds and read
+  the constraints after the routes' parasitics (the SHIFT hold stage then
+  repaired 29 endpoints where it had repaired 21; whether the SHIFT round
+  then starts with fewer misses is not measured), and the ECO rounds share
+  one session set-up and extract in a session of their own.
+- Any ECO round that changes a cell routes most nets again (62.5 min), and
+  the FULL setup read -58.6 ps after that route in the clean-checkout run
+  before the swaps. Its legalizer places every cell anew, so the global
+  router destroys the wires of 35,629 nets. With the unchanged cells locked
+  the route kept them, but stopped on DRT-1231 at an unchanged scan pin
+  (runs/eco_incremental.rst); the lock is not in the flow.
+- The load split before an ECO route is judged on the routed wires that the
+  route then replaces; no margin is proved by a run.
+- CI took 24.7 and 33.8 min on clean clones with the flow running beside
+  it, against the 20 min aimed at. Synthesis and placement alone take about
+  22 min on their 8 threads.
+- A hold miss that the last rounds at FF find goes to the general round;
+  no setup round follows its route. The clean-checkout run found none.
+- The CK_TX low phase on the routed database is under 470 ps in FULL
+  (signoff/pending, runs/rate_switch.rst); the tree is not changed yet.
+- At `NUM_VC` = 8 the `backpressure` run fails with seed 4, and in scan mode
+  a reset pin clears only its own side (Design review, rows V-2 and V-3).
+- Three mutants survive (28 of 30 and 19 of 20 caught in the CI run of
+  04cc1d7): `wr_gray` kept through the CK_FAB link reset, and two phases of
+  the mailbox handshake. No port or register shows them (Plan, section on
+  the testbench).
+- The locked `power.macro_mw` is added to the macros' own Liberty power, a
+  limit that may misstate the requirements; IR passes even so.
