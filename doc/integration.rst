@@ -496,8 +496,19 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database and GDS, and ``make
-views-check`` checks them. Neither has yet been run on the final database of
-the fourth ECO run, and no check result is given here.
+views-check`` checks them. Both were run on copies of the final database and
+GDS of the clean-checkout run (commit ff4ce2c), with the scripts of the
+commit that added them. The views were written, the SDC and SPEF read
+cleanly in every mode and corner, and the abstract check passed: all 1,179
+signal pins on their stated edges and layers, and all 1,270 free M7 tracks
+open. The timing-model check failed on one output. The clock-to-output of
+``tx_data[0]`` in the models is 3.82 to 5.82 ps earlier than flat timing in
+all nine files, against a tolerance of 3 ps, because its driver reaches the
+pin over a 16.1 fF wire whose resistance the model's load table leaves out.
+Every other sampled arc is within 1.9 ps. The models also carry one
+clock-to-output per output, from the latest arrival, so hold at the top
+reads up to 23.3 ps optimistic against the earliest flat arrival (12 to
+14 ps at FF). The models carry no derate; the top applies its own.
 
 .. list-table::
    :header-rows: 1

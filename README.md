@@ -118,6 +118,7 @@ and the `signoff` command, which is the project's sign-off. Only
 | `make cts cts-report` | the clock-tree stage and the insertion and skew table for FULL and HALF at SS and FF |
 | `make grt route eco final gds` | global route with repair in FULL, hold repair in SHIFT, detailed route, the ECO rounds, the final database and netlist, the GDS. The ECO rounds run one mode and corner a session: hold at FF in SHIFT, FULL and HALF, then setup (to +5 ps) and slew at SS, then slew and hold at FF in each mode, by threshold swaps that keep every wire. A round that adds, resizes or moves cells first splits the loads of nets within 75% of the slew limit, then legalizes, which takes the wires off most nets, and routes them again (62.5 min on 14 threads in the clean-checkout run; runs/eco_incremental.rst). A round with nothing to repair passes its database on unchanged. `ECO=0` takes the detailed route's database instead |
 | `make clocks-final` | the insertion and skew table from the final database with extracted wires |
+| `make views views-check` | the hand-off views from the final database into build/views (GDS, database, netlists with and without supplies, SPEF for SS, TT and FF, self-contained SDC for each mode, a Liberty timing model for each mode and corner, one session each, and the LEF abstract with the free M7 tracks open), then their checks: the models against flat timing of the netlist and SPEF, and the abstract's pins and free tracks |
 | `make rate-switch-sta clock-table` | the enable checks and CK_TX pulse widths at SS and FF in each mode, and the clock table, from a routed database (`RECORD_INPUT`), for runs/rate_switch.rst and runs/clock_table.rst |
 | `make signoff` | GDS, then `signoff run signoff/link_tx.toml` and the own checks on the final database, with one summary line |
 | `make routed-picture` | the routed picture above, from the final GDS |
@@ -153,6 +154,9 @@ Found by the project's own runs, probes and review, and not yet mended:
 - CI took 24.7 and 33.8 min on clean clones with the flow running beside
   it, against the 20 min aimed at. Synthesis and placement alone take about
   22 min on their 8 threads.
+- `make views-check` fails: the timing models' clock-to-output of
+  `tx_data[0]` is up to 5.82 ps earlier than flat timing, against 3 ps
+  (signoff/pending, doc/integration.rst, section Hand-off views).
 - A hold miss that the last rounds at FF find goes to the general round;
   no setup round follows its route. The clean-checkout run found none.
 - The CK_TX low phase on the routed database is under 470 ps in FULL
