@@ -17,14 +17,18 @@ purple, and the M8 and M9 straps as dark outlines. The eight replay SRAMs
 fill the middle band and the eight queue register files the south row.
 runs/placed.png is the placed design, with the flip-flops coloured by unit.
 
-The design is signed off. One `make signoff` from a fresh clone of commit
-ff4ce2c, on an empty build folder, built every stage, took the ECO rounds
-and read `SIGNOFF PASS link_tx: 28 passed`, with no pending row, and every
-own script passed (`signoff: 6 passed, 0 failed`, 3 h 50 min;
-runs/clean_checkout.rst, runs/clean_checkout_signoff.txt). The commits after
-it change the flow scripts from the global route on, the bench and the
-records; the flow changes have been tried on that run's databases but have
-had no clean-checkout run of their own. How the design got there:
+One `make signoff` from a fresh clone of commit ff4ce2c, on an empty build
+folder, built every stage, took the ECO rounds and read `SIGNOFF PASS
+link_tx: 28 passed`, with no pending row at that commit, and every own
+script that it runs passed (`signoff: 6 passed, 0 failed`, 3 h 50 min;
+runs/clean_checkout.rst, runs/clean_checkout_signoff.txt). Two own
+measurements added since on that run's database fall short and stand in
+signoff/pending: the CK_TX low phase in FULL on the routed tree, and the
+hand-off timing models' check on one output. So the sign-off command passes
+and those two items are open. The commits after ff4ce2c also change the
+flow scripts from the global route on and the bench; the flow changes have
+been tried on that run's databases but have had no clean-checkout run of
+their own. How the design got there:
 
 - On the second pass (runs/second_pass.rst) every check passed except hold
   in SHIFT, which one scan input missed by 9.3 ps at FF.
