@@ -117,7 +117,7 @@ and the `signoff` command, which is the project's sign-off. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench, coverage and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database, the floorplan and scan rules, and the own checks below. Placement and the mutants run side by side from the start, the short steps beside them, and the steps on the placed database together; clean clones with an empty HOME took 24.7 min and 33.8 min on a machine that was running the flow beside them (39 min with the steps in sequence) |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench, coverage and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database, the floorplan and scan rules, and the own checks below. Placement and the mutants run side by side from the start, the short steps beside them, and the steps on the placed database together; a clean clone of 0ac15f8 with an empty HOME took 26.5 min on an otherwise idle machine, placement 23.8 min of it (39 min with the steps in sequence) |
 | `make place` | synthesis through global placement and repair, one database per stage under `build/flow` |
 | `make cts cts-report` | the clock-tree stage and the insertion and skew table for FULL and HALF at SS and FF |
 | `make grt route eco final gds` | global route with repair in FULL, hold repair in SHIFT, detailed route, the ECO rounds, the final database and netlist, the GDS. The ECO rounds run one mode and corner a session: hold at FF in SHIFT, FULL and HALF, then setup (to +5 ps) and slew at SS, then slew and hold at FF in each mode, by threshold swaps that keep every wire. A round that adds, resizes or moves cells first splits the loads of nets within 75% of the slew limit, then legalizes, which takes the wires off most nets, and routes them again (62.5 min on 14 threads in the clean-checkout run; runs/eco_incremental.rst). A round with nothing to repair passes its database on unchanged. `ECO=0` takes the detailed route's database instead |
@@ -155,9 +155,9 @@ Found by the project's own runs, probes and review, and not yet mended:
   (runs/eco_incremental.rst); the lock is not in the flow.
 - The load split before an ECO route is judged on the routed wires that the
   route then replaces; no margin is proved by a run.
-- CI took 24.7 and 33.8 min on clean clones with the flow running beside
-  it, against the 20 min aimed at. Synthesis and placement alone take about
-  22 min on their 8 threads.
+- CI takes 26.5 min on an idle machine (clean clone of 0ac15f8), against
+  the 20 min aimed at, since synthesis and placement alone take 23.8 min on
+  their 8 threads.
 - `make views-check` fails: the timing models' clock-to-output of
   `tx_data[0]` is up to 5.82 ps earlier than flat timing, against 3 ps
   (signoff/pending, doc/integration.rst, section Hand-off views).
