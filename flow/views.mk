@@ -60,14 +60,15 @@ $(VIEWS_DIR)/link_tx.lef: $(VIEWS_SOURCE) flow/views_lef.tcl flow/load.tcl
 	$(call views_run,flow/views_lef.tcl,views_lef)
 
 # Own checks of the views. The timing models are held against flat timing of the
-# netlist with its parasitics in each mode at each corner, and the abstract against the
-# pin edges, the free M7 tracks and the GDS. Every check runs, and the target fails if
-# any failed.
+# netlist with its parasitics in each mode at each corner, the abstract against the
+# pin edges, the free M7 tracks and the GDS, and both netlists, read back, against the
+# database. Every check runs, and the target fails if any failed.
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 
-views-check: $(VIEWS_LIB) $(VIEWS_DIR)/link_tx.lef $(VIEWS_DIR)/link_tx.gds
+views-check: $(VIEWS_LIB) $(VIEWS_DIR)/link_tx.lef $(VIEWS_DIR)/link_tx.gds $(VIEWS_DIR)/link_tx.odb \
+		$(VIEWS_NETLIST) $(VIEWS_DIR)/link_tx_pg.v
 	mkdir -p $(VIEWS_CHECK_DIR)
-	rm -f $(VIEWS_CHECK_DIR)/flat_*.txt $(VIEWS_CHECK_DIR)/liberty_*.txt $(VIEWS_CHECK_DIR)/lef.txt
+	rm -f $(VIEWS_CHECK_DIR)/flat_*.txt $(VIEWS_CHECK_DIR)/liberty_*.txt $(VIEWS_CHECK_DIR)/lef.txt $(VIEWS_CHECK_DIR)/pg_*
 	failed=0; \
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
@@ -83,4 +84,22 @@ views-check: $(VIEWS_LIB) $(VIEWS_DIR)/link_tx.lef $(VIEWS_DIR)/link_tx.gds
 	$(PYTHON_EXE) scripts/views_check_lef.py $(VIEWS_DIR)/link_tx.lef $(VIEWS_DIR)/link_tx.gds \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef >$(VIEWS_CHECK_DIR)/lef.txt 2>&1 || failed=1; \
 	cat $(VIEWS_CHECK_DIR)/lef.txt; \
+	for role in database pg signal; do \
+	  $(call views_run,scripts/views_check_pg.tcl,check_pg_$$role, \
+	    VIEWS_ROLE=$$role VIEWS_CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR))) >$(VIEWS_CHECK_DIR)/pg_$$role.log 2>&1 \
+	    || { failed=1; echo "netlist check: the $$role session failed"; grep -h -e "^supply pin" -e "ERROR" $(VIEWS_CHECK_DIR)/pg_$$role.log; }; \
+	  grep -h -e "^$$role: " $(VIEWS_CHECK_DIR)/pg_$$role.log; \
+	done; \
+	if cmp -s $(VIEWS_CHECK_DIR)/pg_database.txt $(VIEWS_CHECK_DIR)/pg_pg.txt; then \
+	  echo "netlist with supply pins: every instance, connection, supply pin and port of the database"; \
+	else \
+	  failed=1; echo "netlist with supply pins differs from the database:"; \
+	  diff $(VIEWS_CHECK_DIR)/pg_database.txt $(VIEWS_CHECK_DIR)/pg_pg.txt | head -n 10; \
+	fi; \
+	if grep -v -e "^physical" -e "^supply" $(VIEWS_CHECK_DIR)/pg_database.txt | cmp -s - $(VIEWS_CHECK_DIR)/pg_signal.txt; then \
+	  echo "netlist for timing: every instance with signal pins, connection and port of the database"; \
+	else \
+	  failed=1; echo "netlist for timing differs from the database:"; \
+	  grep -v -e "^physical" -e "^supply" $(VIEWS_CHECK_DIR)/pg_database.txt | diff - $(VIEWS_CHECK_DIR)/pg_signal.txt | head -n 10; \
+	fi; \
 	test $$failed -eq 0

@@ -156,7 +156,7 @@ and the `signoff` command, which is the project's sign-off. Only
 | `make cts cts-report` | the clock-tree stage and the insertion and skew table for FULL and HALF at SS and FF |
 | `make grt route eco final gds` | global route with repair in FULL, hold repair in SHIFT, detailed route, the ECO rounds, the final database and netlist, the GDS. The ECO rounds run one mode and corner a session: hold at FF in SHIFT, FULL and HALF, then setup (to +5 ps) and slew at SS, then slew and hold at FF in each mode, by threshold swaps that keep every wire. A round that adds, resizes or moves cells first splits the loads of nets within 75% of the slew limit, then legalizes, which takes the wires off most nets, and routes them again (62.4 min on 14 threads in the release run; runs/eco_incremental.rst). A round with nothing to repair passes its database on unchanged. `ECO=0` takes the detailed route's database instead |
 | `make clocks-final` | the insertion and skew table from the final database with extracted wires |
-| `make views views-check` | the hand-off views from the final database into build/views (GDS, database, netlists with and without supplies, SPEF for SS, TT and FF, self-contained SDC for each mode, a Liberty timing model for each mode and corner, one session each, and the LEF abstract with the free M7 tracks open), then their checks: the models against flat timing of the netlist and SPEF, and the abstract's pins and free tracks |
+| `make views views-check` | the hand-off views from the final database into build/views (GDS, database, netlists with and without supplies, SPEF for SS, TT and FF, self-contained SDC for each mode, a Liberty timing model for each mode and corner, one session each, and the LEF abstract with the free M7 tracks open), then their checks: the models against flat timing of the netlist and SPEF, the abstract's pins and free tracks, and both netlists, read back against the LEF masters, against the database's instances, connections and supply pins |
 | `make rate-switch-sta clock-table output-wires` | the enable checks and CK_TX pulse widths at SS and FF in each mode, the clock table, and each output's distance to its driver and register, from a routed database (`RECORD_INPUT`), for runs/rate_switch.rst, runs/clock_table.rst and runs/output_registers.rst |
 | `make signoff` | GDS, then `signoff run signoff/link_tx.toml` and the own checks on the final database, with one summary line |
 | `make routed-picture` | the routed picture above, from the final GDS |
