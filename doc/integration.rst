@@ -7,14 +7,15 @@ crossbar on CK_FAB and sends 256-byte flits to the PHY on CK_TX, one 512-bit
 word per cycle. It is built with ``NUM_VC`` = 5, so ``fab_in_ready`` is 5 bits
 wide, and with 18 scan chains (``NUM_SCAN``).
 
-The figures below come from the final database of the release run, which
-built release 1.0 with ``make signoff`` from a fresh clone of commit b8a671d
-(RTL of commit f34d972), as described in the record Release run. Its
-sign-off run reads ``SIGNOFF PASS link_tx: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults``. A figure marked "release run, sign-off"
-comes from that sign-off run, and one marked "release run, clock table" from
-``make clocks-final`` on the same database. The other labels name the script
-or make target that was run on that database or on copies of it.
+The figures below come from the final database of the release 1.1 run,
+which built release 1.1 with ``make signoff`` from a fresh clone of commit
+1e3356b (RTL of commit f34d972), as described in the record Release 1.1 run.
+Its sign-off run reads ``SIGNOFF PASS link_tx: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``. A figure marked "release 1.1 run,
+sign-off" comes from that sign-off run, and one marked "release 1.1 run,
+clock table" from ``make clocks-final`` on the same database. The other
+labels name the script or make target that was run on that database or on
+copies of it.
 
 .. list-table::
    :header-rows: 1
@@ -25,13 +26,13 @@ or make target that was run on that database or on copies of it.
      - Source
    * - die
      - 243.81 x 162.54 um (39,628.9 um2), origin at the lower left corner
-     - release run, sign-off
+     - release 1.1 run, sign-off
    * - core
      - 241.65 x 160.38 um (38,755.8 um2), 1.08 um margin on each side
-     - release run, sign-off
+     - release 1.1 run, sign-off
    * - cells
-     - 53,990 placed, 8,105.3 um2 of cell area
-     - release run, sign-off and SLVT share script
+     - 54,638 placed, 8,174.6 um2 of cell area
+     - release 1.1 run, sign-off and SLVT share script
    * - replay SRAMs
      - eight ``fakeram_256x128`` (16.72 x 84.0 um) in the middle band
      - Plan, section Macro placement
@@ -150,16 +151,24 @@ reference register, the register whose clock latency lies nearest the mean
 latency of all registers of that clock (SRAMs left out). The constraints pick
 it on the database they are read on. Measured from the edge at the block
 clock pin, a budget therefore starts later by the mean register latency in
-the table of section Clocks (for example 182.5 ps for CK_FAB at SS, release
-run, clock table).
+the table of section Clocks (for example 183.1 ps for CK_FAB at SS, release
+1.1 run, clock table).
 
 The north outputs are the exception. The PHY samples at its own pins, so
 their budget counts from the CK_TX edge at ``ck_txf`` or ``ck_txh``. Data
 must be valid at the PHY pin by 60% of the CK_TX period after that edge
 (564.7 ps in FULL, 1,129.4 ps in HALF), and the constraints check this at
-the block pins. The north outputs met it by 18.1 ps in FULL and 557.5 ps
-in HALF at SS (release run, clock table). The north edge should therefore
+the block pins. The north outputs met it by 16.5 ps in FULL and 555.9 ps
+in HALF at SS (release 1.1 run, clock table). The north edge should therefore
 abut the PHY, and any wire between the two must fit in the FULL margin.
+
+Each ``tx_data`` output is driven by a port buffer within 1.9 um of its pin
+(flow/port_buffers.tcl, from commit 1e3356b), a BUFx4 for 487 of them and a
+BUFx4f or BUFx6f for the other 25. Their registers still lie in the replay
+band, so the wire from register to pin runs inside the block, ahead of the
+port buffer. The other outputs are driven from within 10 um of their pins,
+except ten ``scan_out`` pins, which BUFx2 cells of the scan stitch drive from
+11.8 to 20.4 um (release 1.1 run, ``make output-wires``).
 
 The reset pins assert asynchronously and are released through synchronizers,
 so they carry no port budget and no hold check.
@@ -257,7 +266,7 @@ The clock trees start at the block pins. Their insertion delay must be 350 ps
 or less at SS, mux included, and the skew of a domain 80 ps or less over all
 its sinks, SRAM clock pins included. The table gives the latency midway
 between early and late, on the routed database with extracted wires (release
-run, clock table). The SRAM pins' figures are estimates, because the SRAM
+1.1 run, clock table). The SRAM pins' figures are estimates, because the SRAM
 views are typical only.
 
 .. list-table::
@@ -274,86 +283,87 @@ views are typical only.
      - FF mean
    * - CK_TX in FULL, from ``ck_txf``
      - all 6,095
-     - 262.6 to 322.0 ps
-     - 59.4 ps
-     - 286.4 ps
-     - 173.1 to 231.4 ps
-     - 58.4 ps
-     - 191.1 ps
+     - 262.0 to 321.0 ps
+     - 58.9 ps
+     - 287.3 ps
+     - 173.6 to 231.0 ps
+     - 57.3 ps
+     - 191.9 ps
    * -
      - 6,079 registers
-     - 262.6 to 317.5 ps
-     - 54.8 ps
-     - 286.4 ps
-     - 173.1 to 229.1 ps
+     - 262.0 to 318.0 ps
+     - 55.9 ps
+     - 287.3 ps
+     - 173.6 to 229.7 ps
      - 56.0 ps
-     - 191.0 ps
+     - 191.9 ps
    * -
      - 16 SRAM pins
-     - 283.5 to 322.0 ps
-     - 38.6 ps
-     - 298.1 ps
-     - 191.5 to 231.4 ps
-     - 39.9 ps
-     - 206.9 ps
+     - 283.4 to 321.0 ps
+     - 37.6 ps
+     - 298.2 ps
+     - 191.5 to 231.0 ps
+     - 39.4 ps
+     - 207.2 ps
    * - CK_TX in HALF, from ``ck_txh``
      - all 6,095
-     - 260.0 to 319.4 ps
-     - 59.4 ps
-     - 283.8 ps
-     - 171.1 to 229.5 ps
-     - 58.4 ps
-     - 189.2 ps
+     - 259.5 to 318.5 ps
+     - 58.9 ps
+     - 284.8 ps
+     - 171.7 to 229.0 ps
+     - 57.3 ps
+     - 189.9 ps
    * -
      - 6,079 registers
-     - 260.0 to 314.8 ps
-     - 54.8 ps
-     - 283.8 ps
-     - 171.1 to 227.2 ps
+     - 259.5 to 315.4 ps
+     - 55.9 ps
+     - 284.8 ps
+     - 171.7 to 227.7 ps
      - 56.0 ps
-     - 189.1 ps
+     - 189.9 ps
    * -
      - 16 SRAM pins
-     - 280.9 to 319.4 ps
-     - 38.6 ps
-     - 295.5 ps
-     - 189.6 to 229.5 ps
-     - 39.9 ps
-     - 205.0 ps
+     - 280.9 to 318.5 ps
+     - 37.6 ps
+     - 295.7 ps
+     - 189.6 to 229.0 ps
+     - 39.4 ps
+     - 205.2 ps
    * - CK_FAB
      - all 1,556
-     - 168.4 to 198.6 ps
-     - 30.2 ps
-     - 182.5 ps
-     - 109.1 to 141.7 ps
-     - 32.6 ps
-     - 124.5 ps
+     - 165.0 to 206.5 ps
+     - 41.5 ps
+     - 183.2 ps
+     - 108.0 to 151.1 ps
+     - 43.1 ps
+     - 125.3 ps
    * -
      - 1,548 registers
-     - 168.4 to 198.6 ps
-     - 30.2 ps
-     - 182.5 ps
-     - 109.1 to 141.7 ps
-     - 32.6 ps
-     - 124.5 ps
+     - 165.0 to 206.5 ps
+     - 41.5 ps
+     - 183.1 ps
+     - 108.0 to 151.1 ps
+     - 43.1 ps
+     - 125.3 ps
    * -
      - 8 SRAM pins
-     - 190.3 to 195.0 ps
-     - 4.7 ps
-     - 193.2 ps
-     - 127.7 to 134.0 ps
-     - 6.3 ps
-     - 131.2 ps
+     - 190.6 to 197.1 ps
+     - 6.5 ps
+     - 194.3 ps
+     - 128.0 to 135.5 ps
+     - 7.5 ps
+     - 132.2 ps
 
 ``make rate-switch-sta`` checks the enables at the mux against their own
 clocks and measures the CK_TX high and low phases at the mux output and at
 every register and SRAM clock pin under it, for each mode at SS and FF. It was
-run on the final database of the release run. Every enable check is met. The
-closest is the setup of the full-rate enable at SS, met by 12.5 ps with the
-derates of the constraints. HALF and SHIFT keep every phase above the limit of
-470 ps. In FULL the low phase is short at both corners, because the mux and
-the buffers of the tree delay the falling edge more than the rising edge. The
-table gives the shortest high and low phase of each group in FULL, high first.
+run on the final database of the release 1.1 run. Every enable check is met.
+The closest is the setup of the full-rate enable at SS, met by 12.9 ps with
+the derates of the constraints. HALF and SHIFT keep every phase above the
+limit of 470 ps. In FULL the low phase is short at both corners, because the
+mux and the buffers of the tree delay the falling edge more than the rising
+edge. The table gives the shortest high and low phase of each group in FULL,
+high first.
 
 .. list-table::
    :header-rows: 1
@@ -366,30 +376,30 @@ table gives the shortest high and low phase of each group in FULL, high first.
      - SRAM pins (estimate)
    * - SS
      - bound, derated
-     - 461.41, 435.56 ps
-     - 432.79, 374.32 ps
-     - 440.98, 374.80 ps
+     - 461.33, 435.53 ps
+     - 432.68, 374.35 ps
+     - 440.70, 374.69 ps
    * - SS
      - nominal, no derates
-     - 488.81, 452.36 ps
-     - 496.86, 429.46 ps
-     - 503.28, 429.59 ps
+     - 488.75, 452.42 ps
+     - 496.88, 429.59 ps
+     - 503.22, 429.68 ps
    * - FF
      - bound, derated
-     - 463.00, 451.35 ps
-     - 443.79, 408.07 ps
-     - 446.96, 407.90 ps
+     - 462.89, 451.31 ps
+     - 443.76, 407.41 ps
+     - 446.94, 408.05 ps
    * - FF
      - nominal, no derates
-     - 479.51, 461.66 ps
-     - 483.27, 445.56 ps
-     - 486.53, 445.33 ps
+     - 479.49, 461.69 ps
+     - 483.32, 445.69 ps
+     - 486.48, 445.45 ps
 
 A bound takes the early arrival of the edge that closes a phase and the late
 arrival of the edge that opens it, and the nominal figure takes both edges
-late. The shortest nominal low phase at a register, 429.46 ps at SS, is at the
-clock pin of ``u_tx_output.tx_data[92]``. Of the 41.13 ps lost on the way from
-``ck_txf``, the mux accounts for 13.50 ps and the leaf buffer for 11.16 ps.
+late. The shortest nominal low phase at a register, 429.59 ps at SS, is at the
+clock pin of ``u_tx_output.tx_data[92]``. Of the 41.00 ps lost on the way from
+``ck_txf``, the mux accounts for 13.50 ps and the leaf buffer for 11.00 ps.
 
 Rate switch
 ^^^^^^^^^^^
@@ -412,7 +422,7 @@ specification, sections Registers and Transmission).
    a read returns ``switching`` low and ``rate_half_active`` at the new rate.
 
 The worst of 16 switches in the bench run ``rate_switch`` took 22.3 CK_TXH
-cycles (release run, sign-off).
+cycles (release 1.1 run, sign-off).
 
 Both ``ck_txf`` and ``ck_txh`` must run from the write until such a read,
 because each PHY clock drives the enable synchronizer of its own side of the
@@ -475,8 +485,8 @@ stitched by location into 18 chains. A chain holds flip-flops of one domain
 only, so no lockup latches are needed. Chains 0 to 3 hold the CK_FAB
 flip-flops and chains 4 to 17 the CK_TX flip-flops, and each chain runs from
 ``scan_in[n]`` to ``scan_out[n]`` on the east edge. On the final database the
-chains hold 384 to 434 flip-flops, 7,609 in all (release run, scan shift
-simulation through all 18 chains).
+chains hold 384 to 434 flip-flops, 7,609 in all (release 1.1 run, scan
+shift simulation through all 18 chains).
 
 The flip-flops of ``tx_clock_mux``, the reset synchronizers and the
 asynchronously cleared handshake registers (``fab_in_ready``,
@@ -510,8 +520,8 @@ Power
 
 The supply pins ``VDD`` (power) and ``VSS`` (ground) are the M9 straps of the
 block grid, vertical, 0.8 um wide, in pairs every 10.8 um. The sign-off IR
-analysis fed ``VDD`` over 22 and ``VSS`` over 23 M9 pin shapes (release run,
-sign-off).
+analysis fed ``VDD`` over 22 and ``VSS`` over 23 M9 pin shapes (release 1.1
+run, sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -559,16 +569,16 @@ a short M7 landing, so no M7 strap crosses a free track.
 
 The specification's static IR-drop limit is 2.5% on each rail inside the
 block, counted from the M9 pins with ideal supplies. The block dropped 2.09%
-on ``VDD`` (14.7 mV) and 2.12% on ``VSS`` (14.9 mV) at 170.33 mW at TT
-(release run, sign-off). The drop in the top grid adds to it and must be
+on ``VDD`` (14.7 mV) and 2.12% on ``VSS`` (14.9 mV) at 170.82 mW at TT
+(release 1.1 run, sign-off). The drop in the top grid adds to it and must be
 budgeted at the top.
 
 The power and IR figures are estimates. The sign-off adds the specification's
 ``macro_mw`` (4.0 mW for each ``fakeram_256x128``, 2.5 mW for each
 ``fakeregfile_128x64``) to each macro's Liberty power, so the 16 macros count
-for 121.8 mW in all (release run, sign-off). That is more than the 52 mW that
-the requirements give the macros. The standard-cell activity comes from the
-workload run without cell delays, so glitch power is left out.
+for 121.8 mW in all (release 1.1 run, sign-off). That is more than the 52 mW
+that the requirements give the macros. The standard-cell activity comes from
+the workload run without cell delays, so glitch power is left out.
 
 Routing over the block
 ----------------------
@@ -590,22 +600,27 @@ Hand-off views
 
 ``make views`` writes the views from the final database and GDS, and ``make
 views-check`` checks them. Both were run on copies of the final database and
-GDS of the release run, with the scripts of commit 12a48e1 (release run,
-views check). The views were written, and the SDC and SPEF read cleanly in
-every mode and corner, with the worst and total negative slacks at SS of the
-final database. The abstract check passed, with all 1,179 signal pins on
-their stated edges and layers and all 1,270 free M7 tracks open.
+GDS of the release 1.1 run, with the scripts of commit 091a094 (release 1.1
+run, views check), and ``make views-check`` passed. The views were written,
+and the SDC and SPEF read cleanly in every mode and corner, with the worst and
+total negative slacks at SS of the final database. The abstract check passed,
+with all 1,179 signal pins on their stated edges and layers and all 1,270
+free M7 tracks open. Both netlists, read back against the LEF masters, match
+the database in every instance, connection and port. ``link_tx_pg.v`` holds
+all 175,069 instances with their 350,138 supply pins, none off its rail, and
+``link_tx.v`` the 54,654 instances with signal pins.
 
-The timing-model check failed on one output, ``tx_data[0]``, so ``make
-views-check`` failed. The clock-to-output of ``tx_data[0]`` in the models is
-3.82 to 5.82 ps earlier than flat timing in all nine files, against a
-tolerance of 3 ps. Its driver sits 94.9 um from the pin (release run, ``make
-output-wires``) and reaches it over a wire of 16.1 fF in the SPEF view, whose
-resistance the model's load table leaves out. Every other sampled figure is
-within 1.96 ps. The models also carry one clock-to-output per output, from the
-latest arrival, so hold at the top reads up to 24.3 ps optimistic against the
-earliest flat arrival (12.3 to 16.4 ps at FF). The models carry no derate, and
-the top applies its own.
+The timing-model check passed in all nine files. The largest difference
+between a model and flat timing is 0.92 ps (hold at ``st_data[63]`` in SHIFT
+at SS), and at an output 0.33 ps. The clock-to-output of ``tx_data[0]``, which
+missed by 3.82 to 5.82 ps on the views of the release run (release 1.0, commit
+b8a671d), is now 0.30 to 0.33 ps earlier in the models than in flat timing
+(466.85 against 467.15 ps rising in FULL at SS). Its driver is now the port
+buffer 1.6 um from the pin (release 1.1 run, ``make output-wires``), where on
+the release run's database it was a buffer 94.9 um away. The models carry one
+clock-to-output per output, from the latest arrival, so hold at the top reads
+up to 27.3 ps optimistic against the earliest flat arrival (14.8 to 17.0 ps at
+FF). The models carry no derate, and the top applies its own.
 
 .. list-table::
    :header-rows: 1
@@ -687,6 +702,14 @@ The checks are the following.
        any area of a metal layer neither obstructed nor pin access, any GDS
        metal outside the abstract's shapes, a pin shape with no GDS metal, or
        a GDS whose top cell is not ``link_tx`` alone
+   * - netlists
+     - ``make views-check``
+     - a warning or error while reading ``link_tx_pg.v`` or ``link_tx.v``
+       against the LEF masters, a supply pin of ``link_tx_pg.v`` off its
+       rail, or an instance, master, connection, supply pin or port of
+       ``link_tx_pg.v`` that differs from the database. ``link_tx.v`` is
+       held to the same comparison, without the cells that have no signal
+       pins and without the supply pins.
 
 ``make views-check`` runs every check and fails if any of them failed.
 
@@ -704,28 +727,28 @@ The following limits of the sign-off evidence concern the top.
   differ only by name.
 * The DRC deck ran on 85 of the die's 425 windows, and ASAP7 has no LVS
   deck. The sign-off traced the metal and vias of the GDS to the cells' pins
-  and extracted no device (release run, sign-off).
+  and extracted no device (release 1.1 run, sign-off).
 * Equivalence was checked with ``scan_en`` low only, and the scan outputs
   were not compared. The scan path is covered by the scan shift simulation.
 * In scan mode ``rst_tx_n`` does not clear ``tx_valid`` at once, and each
   reset pin resets only its own side. The Interface specification, section
-  Scan, now states this, and the bench checks it in the commits after the
-  release (Design review, row V-3).
-* In FULL the CK_TX low phase at the register clock pins is 429.46 ps at SS
-  and 445.56 ps at FF without derate, under the 470 ps that the rate switch
+  Scan, states this, and the bench run ``config`` checks it (Design review,
+  row V-3), which passed in the release 1.1 run's sign-off.
+* In FULL the CK_TX low phase at the register clock pins is 429.59 ps at SS
+  and 445.69 ps at FF without derate, under the 470 ps that the rate switch
   keeps in simulation, because every cell of the mux and tree falls more
-  slowly than it rises (release run, ``make rate-switch-sta``). Sign-off's
-  pulse-width check passes. A top that needs the CK_TXF duty cycle at the
-  registers must allow for 41 ps of distortion.
+  slowly than it rises (release 1.1 run, ``make rate-switch-sta``).
+  Sign-off's pulse-width check passes. A top that needs the CK_TXF duty
+  cycle at the registers must allow for 41 ps of distortion.
 * 507 of the 512 ``tx_data`` registers are placed beside the SRAM read data
-  in the replay band, not next to their pins, so most outputs are driven
-  over a long wire. Of the 570 outputs, 525 are driven from more than 10 um,
-  501 from more than 20 um, 228 from more than 50 um and 18 from more than
-  100 um (release run, ``make output-wires``). This wire causes the
-  timing-model miss of ``tx_data[0]`` given in section Hand-off views.
+  in the replay band, not next to their pins, 58.3 um from them on average
+  and 113.2 um at most (release 1.1 run, ``make output-wires``). The wire
+  from register to port buffer lies inside the block and takes part of the
+  north outputs' budget, which they meet by 16.5 ps in FULL at SS (section
+  Budgets).
 
 The open weaknesses of the flow matter only if the block is built again. The
 load split before an ECO route has no proved slew margin for another run
-(287.4 ps worst at SS against 320 ps, release run, sign-off). A hold miss
-found by the last rounds at FF would be routed again with no setup round after
-it. Every ECO round that changes a cell routes most nets again.
+(277.9 ps worst at SS against 320 ps, release 1.1 run, sign-off). A hold
+miss found by the last rounds at FF would be routed again with no setup round
+after it. Every ECO round that changes a cell routes most nets again.

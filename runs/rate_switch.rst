@@ -175,8 +175,8 @@ propagates the clocks. Every figure is taken twice, with the derates of the
 constraints (5% early and late on cells and nets, 10% on the SRAMs) and
 again after ``unset_timing_derate``.
 
-The figures below come from ``final/6_final.odb`` of the release run
-(commit b8a671d, ``make signoff`` from a fresh clone, RTL of f34d972), read
+The figures below come from ``final/6_final.odb`` of the release 1.1 run
+(commit 1e3356b, ``make signoff`` from a fresh clone, RTL of f34d972), read
 by the scripts committed with this record.
 
 Enable checks
@@ -198,28 +198,28 @@ HALF and SHIFT.
      - Hold, no derates
    * - SS
      - ``full_enable`` (A2)
-     - +12.5
-     - +342.0
-     - +38.8
-     - +367.6
+     - +12.9
+     - +341.6
+     - +39.2
+     - +367.1
    * - SS
      - ``half_enable`` (B2)
-     - +474.4
-     - +325.2
-     - +499.6
-     - +349.8
+     - +474.2
+     - +325.4
+     - +499.5
+     - +349.9
    * - FF
      - ``full_enable`` (A2)
-     - +203.6
-     - +186.8
-     - +218.9
-     - +201.8
+     - +204.0
+     - +186.4
+     - +219.2
+     - +201.4
    * - FF
      - ``half_enable`` (B2)
-     - +658.4
+     - +658.6
      - +176.5
-     - +673.0
-     - +190.9
+     - +673.2
+     - +190.8
 
 The full-rate setup at SS is the closest. The enable is launched on the
 falling edge of ``ck_txf``, whose path to the synchronizer passes 17 BUFx16f
@@ -227,8 +227,8 @@ cells before ``u_full_clock_inv``: 14 delay buffers that the clock-tree
 stage inserted to balance the latency of CK_TXF (``delaybuf_12_CK_TXF`` to
 ``delaybuf_25_CK_TXF``), ``clkbuf_regs_0_CK_TXF`` and the two buffers of
 the ``ck_txf_regs`` tree. With the derates the edge reaches the flop
-360.1 ps late, near the latency of the CK_TX registers, while the capture
-edge reaches A1 after 57.9 ps. The enable flops stand beside the mux, but
+359.7 ps late, near the latency of the CK_TX registers, while the capture
+edge reaches A1 after 57.7 ps. The enable flops stand beside the mux, but
 their clock latency takes most of the half period that the Plan (section
 Clock mux) leaves for this path.
 
@@ -258,85 +258,85 @@ clock pins under it. The 431 dummy loads of the tree are left out.
    * - FULL
      - SS
      - bound, derated
-     - 461.41, 435.56
-     - 432.79, 374.32
-     - 440.98, 374.80
+     - 461.33, 435.53
+     - 432.68, 374.35
+     - 440.70, 374.69
    * - FULL
      - SS
      - bound, no derates
-     - 471.31, 446.01
-     - 463.17, 407.86
-     - 471.73, 409.00
+     - 471.20, 445.95
+     - 462.96, 407.71
+     - 471.80, 408.77
    * - FULL
      - SS
      - nominal, no derates
-     - 488.81, 452.36
-     - 496.86, 429.46
-     - 503.28, 429.59
+     - 488.75, 452.42
+     - 496.88, 429.59
+     - 503.22, 429.68
    * - FULL
      - FF
      - bound, derated
-     - 463.00, 451.35
-     - 443.79, 408.07
-     - 446.96, 407.90
+     - 462.89, 451.31
+     - 443.76, 407.41
+     - 446.94, 408.05
    * - FULL
      - FF
      - bound, no derates
-     - 469.32, 457.99
-     - 463.80, 432.05
-     - 466.92, 432.28
+     - 469.20, 457.95
+     - 463.72, 431.56
+     - 466.92, 432.36
    * - FULL
      - FF
      - nominal, no derates
-     - 479.51, 461.66
-     - 483.27, 445.56
-     - 486.53, 445.33
+     - 479.49, 461.69
+     - 483.32, 445.69
+     - 486.48, 445.45
    * - HALF
      - SS
      - bound, derated
-     - 932.01, 906.04
-     - 903.32, 844.71
-     - 911.51, 845.19
+     - 932.04, 906.06
+     - 903.33, 844.77
+     - 911.35, 845.11
    * - HALF
      - SS
      - nominal, no derates
      - 959.69, 922.66
-     - 967.73, 899.76
-     - 974.16, 899.89
+     - 967.82, 899.83
+     - 974.15, 899.92
    * - HALF
      - FF
      - bound, derated
      - 933.66, 921.83
-     - 914.41, 878.50
-     - 917.58, 878.34
+     - 914.50, 877.89
+     - 917.68, 878.52
    * - HALF
      - FF
      - nominal, no derates
-     - 950.42, 931.93
-     - 954.18, 915.83
-     - 957.44, 915.60
+     - 950.41, 931.94
+     - 954.25, 915.94
+     - 957.41, 915.70
    * - SHIFT
      - SS
      - bound, derated
-     - 5000.70, 4932.48
-     - 4974.04, 4872.43
-     - 4982.25, 4872.91
+     - 4997.44, 4945.03
+     - 4970.19, 4884.67
+     - 4978.23, 4885.01
    * - SHIFT
      - FF
      - bound, derated
-     - 5004.09, 4941.28
-     - 4986.07, 4898.52
-     - 4989.24, 4898.36
+     - 5001.25, 4954.09
+     - 4983.12, 4910.66
+     - 4986.30, 4911.29
 
 Each cell gives the high phase, then the low phase. HALF and SHIFT meet the
 limit in every figure, and the rows left out for them are longer than the
 derated bound shown. FULL misses it at both corners. The nominal figures are
 short on the low phase only. The bounds, which add the early and late
 spread, are short on both phases, except the high phase at SS without
-derates at the mux output (471.31 ps) and at the SRAM pins (471.73 ps). The
+derates at the mux output (471.20 ps) and at the SRAM pins (471.80 ps). The
 nominal low phase at the worst register pin at SS
-(``u_tx_output.tx_data[92]$_DFFE_PP_/CLK``) is 429.46 ps, 40.54 ps under the
-limit, and 445.56 ps at FF. At the mux output it is 452.36 ps at SS. The
+(``u_tx_output.tx_data[92]$_DFFE_PP_/CLK``) is 429.59 ps, 40.41 ps under the
+limit, and 445.69 ps at FF. At the mux output it is 452.42 ps at SS. The
 SRAM figures rest on the abstract fakeram views and are estimates.
 
 OpenSTA's own pulse-width check, with 470 ps set on the clock at the mux by
@@ -360,7 +360,7 @@ the worst register pin at SS, nominal figures without derates:
      - Low phase shortened (ps)
    * - ``clkbuf_0_ck_txf``
      - BUFx16f_ASAP7_75t_SL
-     - 3.94
+     - 3.90
    * - ``clkbuf_1_0__f_ck_txf``
      - BUFx16f_ASAP7_75t_SL
      - 2.23
@@ -369,33 +369,33 @@ the worst register pin at SS, nominal figures without derates:
      - 13.50
    * - ``delaybuf_11_CK_TXF``
      - BUFx16f_ASAP7_75t_SL
-     - 3.56
+     - 3.54
    * - ``clkbuf_regs_1_CK_TXF``, ``clkbuf_0_clk_tx_regs``,
        ``clkbuf_4_5__f_clk_tx_regs``
      - BUFx16f_ASAP7_75t_SL
-     - 2.20, 1.77, 1.49
+     - 2.20, 1.77, 1.48
    * - ``clkbuf_1_0_0_clk_tx_regs``, ``clkbuf_2_1_0_clk_tx_regs``,
        ``clkbuf_3_2_0_clk_tx_regs``
      - BUFx12f_ASAP7_75t_SL
-     - 1.60, 1.09, 0.91
+     - 1.66, 1.10, 0.93
    * - ``clkbuf_leaf_39_clk_tx_regs``
      - BUFx12f_ASAP7_75t_SL
-     - 11.16
+     - 11.00
    * - wires (port to ``clkbuf_0_ck_txf``, ``clkbuf_4_5__f_clk_tx_regs``
        to the leaf buffer, the other ten)
      -
-     - -1.45, -0.84, -0.02
+     - -1.46, -0.81, -0.02
    * - total, from 470.59 ps at ``ck_txf``
      -
-     - 41.13
+     - 41.00
 
 The mux and the leaf buffer give more than half of it. The leaf buffer takes
-its input over a wire of 51.1 ps (late rise) from
-``clkbuf_4_5__f_clk_tx_regs``, and with that slow edge it gives 11.16 ps,
-against 0.91 to 1.60 ps for the same cell type higher in the tree. At FF the
-mux gives 6.30 ps and the same leaf buffer 12.20 ps. Over the whole tree at
-SS the AO222 gives 13.50 ps, a BUFx12f 3.41 ps on average (376 cells) and a
-BUFx16f 1.53 ps (428 cells), while the 35 ICGx2 clock gates lengthen the low
+its input over a wire of 50.6 ps (late rise) from
+``clkbuf_4_5__f_clk_tx_regs``, and with that slow edge it gives 11.00 ps,
+against 0.93 to 1.66 ps for the same cell type higher in the tree. At FF the
+mux gives 6.30 ps and the same leaf buffer 12.11 ps. Over the whole tree at
+SS the AO222 gives 13.50 ps, a BUFx12f 3.43 ps on average (376 cells) and a
+BUFx16f 1.54 ps (428 cells), while the 35 ICGx2 clock gates lengthen the low
 phase by 0.47 ps on average.
 
 Fixes studied
@@ -487,7 +487,7 @@ input slews near 40 ps would take another 6.6 and 7.6 ps. Neither is in the
 design, whose RTL is frozen, and even both would leave 9 to 17 ps. The
 specification's rule is therefore kept for the mux's switching, which the
 zero-delay test checks, and the shortfall at the clock pins stands in
-signoff/pending with the release run's figures.
+signoff/pending with the release 1.1 run's figures.
 
 Timed simulation
 ----------------

@@ -287,3 +287,26 @@ that check.
        passed
      - 53,990 placed
      - 8,105 cells and 13,483 macros
+   * - port buffers at the pins, trial of the placement repair (output_registers)
+     - flow 1e3356b, on the release run's scan-stitched database
+     - global placement and repair
+     - +16.3 (FULL, placed, ideal clocks)
+     - 0
+     - -7.4 (placed, before hold repair)
+     -
+     -
+     -
+     - 21,042 including macros
+   * - release 1.1 run: ``make signoff`` from an empty build folder
+       (release_1_1, release_1_1_signoff.txt)
+     - RTL f34d972, flow 1e3356b (release 1.1)
+     - every stage, ECO rounds, GDS, whole sign-off run and own scripts:
+       ``SIGNOFF PASS``, 29 passed
+     - +12.9 / +12.9 (sign-off, extracted; SHIFT +12.9)
+     - 0
+     - +4.6 / +4.5 / +9.2 (FULL, HALF, SHIFT)
+     - 0
+     - 0 router violations; sign-off's routing, drc (85 windows) and lvs
+       passed
+     - 54,638 placed
+     - 8,175 cells and 13,483 macros
