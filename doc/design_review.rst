@@ -8,9 +8,9 @@ revised plan, rows M-1 to M-4 from counterexamples of the protocol models
 (Plan, section Protocol models), rows V-1 to V-3 from the bench, its mutants
 and probes, and row L-1 from the routed layout. Test names are runs of the testbench unless
 marked otherwise. A run marked as passing passes on the RTL at ``NUM_VC`` =
-4, 5 and 8 and in the sign-off bench of the release run (commit b8a671d). Figures from the
-clock-tree trial rest on placement parasitics and the typical-only SRAM
-views, so they are estimates.
+4, 5 and 8 and in the sign-off bench of the release 1.1 run (commit
+1e3356b). Figures from the clock-tree trial rest on placement parasitics and
+the typical-only SRAM views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -60,9 +60,12 @@ views, so they are estimates.
        tables of their final databases (second_pass_eco3_clocks.txt,
        second_pass_eco4_clocks.txt, the same clock figures): 319.8 ps FULL
        and 317.2 ps HALF at SS, skew 57.5 ps, north slack +19.1 ps in FULL;
-       the whole sign-off run on each reads ``SIGNOFF PASS``. Release run
-       (release_1_0_clocks.txt): 322.0 ps FULL and 319.4 ps HALF at SS, skew
-       59.4 ps, north slack +18.1 ps in FULL, ``SIGNOFF PASS``. Met.
+       the whole sign-off run on each reads ``SIGNOFF PASS``. Release 1.0
+       run (release_1_0_clocks.txt): 322.0 ps FULL and 319.4 ps HALF at SS,
+       skew 59.4 ps, north slack +18.1 ps in FULL, ``SIGNOFF PASS``. Release
+       1.1 run (release_1_1_clocks.txt): 321.0 ps FULL and 318.5 ps HALF at
+       SS, skew 58.9 ps, north slack +16.5 ps in FULL, ``SIGNOFF PASS``.
+       Met.
    * - DR-3
      - major
      - Flits committed at grant and acks crossing in the shared mailbox held
@@ -175,11 +178,14 @@ views, so they are estimates.
        and extracted): SRAM clock pins -3.6 to +33.2 ps from the
        CK_TX register mean at SS inside a skew of 57.5 ps, SRAM input hold
        +9.3 ps at FF in the table, and hold met at FF in every mode by the
-       whole sign-off run (``SIGNOFF PASS``, same estimate). Release run
-       (release_1_0_clocks.txt): SRAM clock pins -2.9 to +35.7 ps from the
-       CK_TX register mean at SS inside a skew of 59.4 ps, SRAM input hold
-       +8.7 ps at FF, hold met at FF in every mode by the whole sign-off
-       run. Met.
+       whole sign-off run (``SIGNOFF PASS``, same estimate). Release 1.0
+       run (release_1_0_clocks.txt): SRAM clock pins -2.9 to +35.7 ps from
+       the CK_TX register mean at SS inside a skew of 59.4 ps, SRAM input
+       hold +8.7 ps at FF, hold met at FF in every mode by the whole
+       sign-off run. Release 1.1 run (release_1_1_clocks.txt): SRAM clock
+       pins -3.9 to +33.7 ps from the CK_TX register mean at SS inside a
+       skew of 58.9 ps, SRAM input hold +9.3 ps in FULL and +9.2 ps in HALF
+       at FF, hold met at FF in every mode by the whole sign-off run. Met.
    * - DR-11
      - minor
      - A credit limit written after reset had no effect, because the
@@ -318,7 +324,8 @@ views, so they are estimates.
        of survivors); mutants 2, 7 and 107 (108 in later runs) change nothing that a port or
        register shows, for the reasons given there
      - 28 of 30 and 19 of 20 at commit 64a4864 (``signoff run --only
-       lock,design,bench,coverage,mutants``) and in the release run
+       lock,design,bench,coverage,mutants``) and in the release 1.0 and 1.1
+       runs
    * - V-2
      - minor
      - At ``NUM_VC`` = 8 the ``backpressure`` run with seed 4 read
@@ -354,15 +361,20 @@ views, so they are estimates.
    * - L-1
      - minor
      - The plan placed the output registers in the north strip next to their
-       pins. In the release run 507 of the 512 ``tx_data`` registers
-       lie in the replay band, and 228 of the 570 outputs are driven over
-       more than 50 um of wire. The output budgets are met, but the 16.1 fF
-       wire of ``tx_data[0]`` puts its timing model up to 5.82 ps off flat
+       pins. In the release 1.0 run 507 of the 512 ``tx_data`` registers
+       lay in the replay band, and 228 of the 570 outputs were driven over
+       more than 50 um of wire. The output budgets were met, but the 16.1 fF
+       wire of ``tx_data[0]`` put its timing model up to 5.82 ps off flat
        timing, against 3 ps.
      - The plan now states where the registers are. A region that held them
-       in the north strip was tried and is not in the flow. A port buffer
-       next to each output pin has not been tried.
+       in the north strip was tried and is not in the flow. From commit
+       1e3356b the placement repair puts a buffer at the pin of every port
+       whose own buffer or inverter lies more than 10 um away, so each
+       ``tx_data`` output is driven from a buffer at its pin.
      - ``make output-wires``, ``make views-check`` (run record "Output
        registers")
-     - open. The model check fails on ``tx_data[0]``, listed in
-       signoff/pending
+     - closed. In the release 1.1 run the output registers still lie in
+       the replay band, 1,114 port buffers were added, and no output is
+       driven over more than 20.4 um (none over 50 um, six ``scan_out``
+       pins over 20 um). ``make views-check`` passes on its database, with
+       the model of ``tx_data[0]`` 0.30 to 0.33 ps off flat timing

@@ -20,7 +20,7 @@ specification.
 The block is built flat in ASAP7 as one level (``link_tx``) with 16 SRAM
 macros, and runs at 1.0625 GHz. It is delivered with ``NUM_VC`` = 5, which
 synthesized to 47,661 cells in the NUM_VC sizing run, nearest the planned
-48,000, and to 47,971 cells at the frozen RTL (release run).
+48,000, and to 47,971 cells at the frozen RTL (release 1.1 run).
 Figures marked as estimates rest on placement parasitics, on the typical-only
 SRAM views or on the plan itself. Every measured figure names the run that
 made it.
@@ -364,14 +364,14 @@ side of the SRAM band first, so that no copy clocks registers on both sides
 of a replay SRAM, and a region of fewer than 64 flip-flops joins the gate's
 largest one. A port buffer at the PHY clock pins proved to add 19 ps ahead of
 the tree's own root buffer, so the PHY clock pins drive the root buffer
-directly. In the release run the routed tree reached its registers at 262.6
-to 317.5 ps in FULL and 260.0 to 314.8 ps in HALF at SS, and its SRAM clock
-pins by 322.0 and 319.4 ps (run record "Clock insertion and skew").
+directly. In the release 1.1 run the routed tree reached its registers at
+262.0 to 318.0 ps in FULL and 259.5 to 315.4 ps in HALF at SS, and its SRAM
+clock pins by 321.0 and 318.5 ps (run record "Clock insertion and skew").
 
 The CK_FAB root is at the middle of the south edge, and its tree covers the
 south band only. Its insertion delay must also be 350 ps or less, and its
-skew 80 ps or less. In the release run it reached 168.4 to 198.6 ps with a
-skew of 30.2 ps at SS.
+skew 80 ps or less. In the release 1.1 run it reached 165.0 to 206.5 ps
+with a skew of 41.5 ps at SS.
 
 Rate switch
 ^^^^^^^^^^^
@@ -405,8 +405,8 @@ write. The worst case is a switch from HALF to FULL, budgeted below.
    * - total
      - 56 ns
 
-The worst switch in the ``rate_switch`` run of the release run's sign-off
-bench took 22.3 CK_TXH cycles (42 ns).
+The worst switch in the ``rate_switch`` run of the release 1.1 run's
+sign-off bench took 22.3 CK_TXH cycles (42 ns).
 
 Resets
 ------
@@ -632,8 +632,8 @@ pair between. The first routed pass had M8 at 0.288 um and M9 pairs every
 21.6 um, and dropped 3.30% on ``VDD`` and 4.18% on ``VSS`` at sign-off with a
 median of about 6 mV. Most of that drop was along the M8 straps between two M9
 straps. M8 and M9 carry no signals, so their width costs no routing. With
-the straps of the table the release run drops 2.09% on ``VDD`` and 2.12% on
-``VSS`` (14.9 mV) at 170.33 mW.
+the straps of the table the release 1.1 run drops 2.09% on ``VDD`` and
+2.12% on ``VSS`` (14.9 mV) at 170.82 mW.
 
 Static IR drop must be 2.5% or less on each rail, inside the block. The
 analysis takes 4 mW for each 256x128 SRAM and 2.5 mW for each 128x64 register
@@ -805,7 +805,7 @@ full rate is given below.
      - 8.2
 
 At half rate the CK_FAB part takes fewer CK_TX cycles, so the budget holds
-there too. The worst latency in the ``nak_latency`` run of the release
+there too. The worst latency in the ``nak_latency`` run of the release 1.1
 run's sign-off bench was 8.89 CK_TX cycles, and 9.05 cycles at commit
 67de036.
 
@@ -899,10 +899,17 @@ less 28 ps of uncertainty, which leaves 537 ps. Up to 350 ps of that is clock
 insertion, so about 187 ps remain for clock-to-output and the wire to the pin.
 In HALF the same count leaves 1,129 - 56 - 350 = 723 ps. The output
 registers are placed beside the SRAM read data, 58.3 um from their pins on
-average in the release run, and the output budgets are met with those
-wires. A trial that held them in the north strip by a region lengthened the
-wires by 20% and missed setup by 179.9 ps before repair at the global route
-(run record "Output registers").
+average in the release 1.1 run. The placement repair puts a buffer at the
+pin of any port whose own buffer or inverter lies more than 10 um away
+(1,114 port buffers in the release 1.1 run), so every ``tx_data`` output is
+driven from a buffer at its pin and the long wire lies inside the block,
+between the register and that buffer. In the release 1.1 run no output is
+driven over more than 20.4 um, and the six over 20 um are ``scan_out`` pins
+on buffers of the scan stitch. The output budgets are met with those wires,
+the north outputs by 16.5 ps at SS in FULL in the release 1.1 run. A trial
+that held the registers in the north strip by a region lengthened the wires
+by 20% and missed setup by 179.9 ps before repair at the global route (run
+record "Output registers").
 
 Scan
 ----
@@ -934,7 +941,7 @@ reset synchronizers, and the asynchronously cleared handshake registers
 SRAMs are not in the chains. The scan shift simulation (``make
 scan-shift``) shifts a walking one and a random pattern through all 18 chains
 of the placed netlist and passes at commit 499360f. On the final netlist of
-the release run it passes as well. Chains of odd length come
+the release 1.1 run it passes as well. Chains of odd length come
 out inverted, because the scan flip-flops have only an inverted output.
 
 Verification
@@ -985,9 +992,9 @@ Every run also checks the first flit after each reset: ``tx_valid`` must not
 rise before the 15th CK_TX edge after both reset pins are high (Interface
 specification, section Resets).
 
-The sign-off bench of the release run (commit b8a671d, run record "Release
-run") gave the results below. The clock pulse test is not part of it, and
-its figures are those of commit db6db6e.
+The sign-off bench of the release 1.1 run (commit 1e3356b, run record
+"Release 1.1 run") gave the results below. The clock pulse test is not part
+of it, and its figures are those of commit db6db6e.
 
 .. list-table::
    :header-rows: 1

@@ -10,24 +10,23 @@ modes (FULL, HALF, SHIFT) on one database.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of release 1.0 (commit b8a671d, RTL of
-f34d972, 243.81 x 162.54 um), drawn from the GDS of its release run by
+The picture is the routed layout of release 1.1 (commit 1e3356b, RTL of
+f34d972, 243.81 x 162.54 um), drawn from the GDS of the release 1.1 run by
 `make routed-picture`: M2 grey, M3 light blue, M4 green, M5 orange, M6 red,
 M7 purple, and the M8 and M9 straps as dark outlines. The eight replay SRAMs
 fill the middle band and the eight queue register files the south row.
 runs/placed.png is the placed design, with the flip-flops coloured by unit.
 
-Release 1.0 is signed off. One `make signoff` from a fresh clone of commit
-b8a671d, on an empty build folder, built every stage, took the ECO rounds
+Release 1.1 is signed off. One `make signoff` from a fresh clone of commit
+1e3356b, on an empty build folder, built every stage, took the ECO rounds
 and read `SIGNOFF PASS link_tx: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults`, and every own script that it runs
-passed (`signoff: 6 passed, 0 failed`, 4 h 1 min in all; runs/release_1_0.rst,
-runs/release_1_0_signoff.txt). Two own measurements on that database fall
-short and stand in signoff/pending: the CK_TX low phase in FULL at the
-register clock pins (429.46 ps at SS, against the 470 ps that the rate
-switch must keep in simulation), and the hand-off timing models' check on
-one output (`tx_data[0]`, up to 5.82 ps off flat timing against 3 ps).
-Neither is a check of the sign-off command. How the design got there:
+passed (`signoff: 6 passed, 0 failed`, 3 h 47 min in all;
+runs/release_1_1.rst, runs/release_1_1_signoff.txt). One own measurement on
+that database falls short and stands in signoff/pending: the CK_TX low
+phase in FULL at the register clock pins (429.59 ps at SS, against the
+470 ps that the rate switch must keep in simulation). It is not a check of
+the sign-off command. How the design got there:
 
 - On the second pass (runs/second_pass.rst) every check passed except hold
   in SHIFT, which one scan input missed by 9.3 ps at FF.
@@ -36,8 +35,9 @@ Neither is a check of the sign-off command. How the design got there:
   The third and fourth ECO runs read `SIGNOFF PASS` on a database built
   stage by stage over several sessions.
 - The clean-checkout run of ff4ce2c (runs/clean_checkout.rst) repeated that
-  from the sources alone, and the release run repeats it with the flow's
-  later global-route and ECO set-up.
+  from the sources alone. Release 1.0 (b8a671d) repeated it with the flow's
+  later global-route and ECO set-up, and release 1.1 with the port buffers
+  at the pins.
 
 ## RTL freeze
 
@@ -55,9 +55,9 @@ worse than the same flow on the frozen RTL (runs/second_pass.rst).
 
 ## Targets
 
-Figures come from the release run (`make signoff` from an empty build
-folder, commit b8a671d, RTL of f34d972): from its sign-off step
-(runs/release_1_0_signoff.txt) and its own scripts, unless the run column
+Figures come from the release 1.1 run (`make signoff` from an empty build
+folder, commit 1e3356b, RTL of f34d972): from its sign-off step
+(runs/release_1_1_signoff.txt) and its own scripts, unless the run column
 names another.
 
 | Target | Required | Measured | Run |
@@ -65,46 +65,56 @@ names another.
 | Payload throughput, full rate | 476 Gb/s | 476.09 Gb/s | bench `workload`, sign-off step |
 | Payload throughput, half rate | 238 Gb/s | 238.04 Gb/s | bench `workload_half`, sign-off step |
 | Die area, outline at RTL freeze | 39,629.0 um2 or less | 39,629 um2 (243.81 x 162.54 um) | sign-off step, goals |
-| Setup at SS, routed | met | +6.8 ps FULL, +6.8 ps HALF, +12.5 ps SHIFT | sign-off step |
-| Hold at FF, routed | met | +8.0 ps FULL, +8.0 ps HALF, +8.9 ps SHIFT | sign-off step |
-| Slew, every pin | 320 ps or less | 287.4 ps at SS, 239.7 ps at FF | sign-off step |
-| CK_TX insertion delay at SS, mux included | 350 ps or less | 322.0 ps FULL, 319.4 ps HALF (routed, extracted) | `make clock-table`, runs/clock_table.rst |
-| CK_FAB insertion delay at SS | 350 ps or less | 198.6 ps (routed, extracted) | same table |
-| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 59.4 ps, CK_FAB 30.2 ps (routed, extracted) | same table |
+| Setup at SS, routed | met | +12.9 ps FULL, +12.9 ps HALF, +12.9 ps SHIFT | sign-off step |
+| Hold at FF, routed | met | +4.58 ps FULL, +4.53 ps HALF, +9.19 ps SHIFT | sign-off step |
+| Slew, every pin | 320 ps or less | 277.9 ps at SS, 278.1 ps at FF | sign-off step |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 321.0 ps FULL, 318.5 ps HALF (routed, extracted) | `make clocks-final`, runs/release_1_1_clocks.txt |
+| CK_FAB insertion delay at SS | 350 ps or less | 206.5 ps (routed, extracted) | same table |
+| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 58.9 ps, CK_FAB 41.5 ps (routed, extracted) | same table |
 | Clock-pin slew | 60 ps or less | 50.7 ps at TT | sign-off step |
-| SLVT share of cells | 32% or less | 15.6% of 53,990 cells | `scripts/slvt_share.py` |
-| Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.12% VSS (14.9 mV), at 170.33 mW | sign-off step |
+| SLVT share of cells | 32% or less | 16.0% of 54,638 cells | `scripts/slvt_share.py` |
+| Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.12% VSS (14.9 mV), at 170.82 mW | sign-off step |
 | Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest (zero delay), 21.98 cycles worst; 22.3 cycles over 16 switches in the bench | `tests/run_clock_pulse.sh`, commit db6db6e, runs/rate_switch.rst; bench `rate_switch`, sign-off step |
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 8.89 cycles worst | bench `nak_latency`, sign-off step |
-| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/clock_table.rst (routed, SS and FF) | `make clock-table` on the release run's database |
+| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/release_1_1_clocks.txt, runs/clock_table.rst (routed, SS and FF) | `make clocks-final` and `make clock-table` on the release 1.1 run's database |
 | Coverage of lines and branches | 90% | 99.56% of lines, 98.0% of branches | sign-off step |
+
+Hold at FF is +4.58 ps in FULL and +4.53 ps in HALF, lower than release
+1.0's +8.03 and +7.98 ps, on a path from `u_flit_packer.cnt_data_flits[1]`
+to `u_mailbox.return_held[21]`. The ECO rounds repair hold only where the
+slack is negative, so nothing was added on that path.
 
 The rate-switch rule is measured, as the requirements and the plan define
 it, in simulation, on the CK_TX net without cell delays. On the routed
-database the CK_TX low phase in FULL is shorter: 429.46 ps at the register
-clock pins and 452.36 ps at the mux output at SS without derate
-(runs/rate_switch.rst), because every cell of the mux and tree falls more
-slowly than it rises. That figure stands in signoff/pending under its own
-key. Sign-off's pulse-width check passes.
+database the CK_TX low phase in FULL is shorter, 452.42 ps at the mux output
+at SS without derate in the release 1.1 run and less at the register clock
+pins (runs/rate_switch.rst), because every cell of the mux and tree falls
+more slowly than it rises. The register pins' figure stands in
+signoff/pending under its own key. Sign-off's pulse-width check passes.
 
 The clock figures come from the routed database with extracted wires and
 the typical-only SRAM views, so the SRAM pins' figures are estimates. The
 IR figure takes the macros' Liberty power plus the locked `macro_mw` for
-each (121.8 mW for the 16 macros), more than the 52 mW that the requirements
-give the macros. The design is flat, so flat timing across a hierarchy does
-not apply.
+each (121.8 mW for the 16 macros in the release 1.1 run), more than the
+52 mW that the requirements give the macros. The design is flat, so flat
+timing across a hierarchy does not apply.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit b8a671d (tag `release-1.0`), with the RTL frozen at
-f34d972. Its clean-checkout `make signoff` (runs/release_1_0.rst) built
-every stage from a fresh clone on an empty build folder, read `SIGNOFF PASS
-link_tx: 29 passed`, and passed every own script that it runs. A second
-sign-off run of its database with the release bars (`signoff run --release`)
-read `SIGNOFF PASS` too. The commits after b8a671d change the bench, the
-documents, the records and the record scripts only, so every stage of the
-flow, and with it the database, the GDS and the views, is that of b8a671d.
-CI runs the later bench.
+Release 1.1 is commit 1e3356b, with the RTL frozen at f34d972. Its
+clean-checkout `make signoff` (runs/release_1_1.rst) built every stage from
+a fresh clone on an empty build folder, read `SIGNOFF PASS link_tx: 29
+passed`, and passed every own script that it runs (`signoff: 6 passed, 0
+failed`). The commits after 1e3356b change the views check, the documents
+and the records only, so every stage of the flow, and with it the database,
+the GDS and the views, is that of 1e3356b.
+
+Release 1.1 is tagged `release-1.1`. The previous release is 1.0, commit
+b8a671d (tag `release-1.0`, runs/release_1_0.rst). Release 1.1 differs from
+it in one rule of the placement repair, which now also puts a buffer at the
+pin of a port whose single buffer or inverter lies more than 10 um away
+(1,114 port buffers, against 597). The commit after it adds the netlists'
+read-back to `make views-check`.
 
 `make views` writes the hand-off views from the final database into
 build/views, one tool session for each file or mode and corner:
@@ -119,14 +129,17 @@ build/views, one tool session for each file or mode and corner:
 | abstract, pins as placed, M7 tracks for the buses above left open | link_tx.lef |
 
 `make views-check` holds the models against flat timing of the netlist and
-its parasitics and the abstract against the pin edges, the free M7 tracks
-and the GDS (doc/integration.rst, section Hand-off views). On the release
-run's database the abstract passes and the models fail on `tx_data[0]`
-alone (signoff/pending). The release's
-tools are those of the Tools section below, at the versions it was built
-with: Yosys 0.69, OpenROAD 26Q2 with OpenROAD-flow-scripts, Verilator
-5.046, Icarus Verilog 13.0, KLayout 0.30.12, Python 3.11 and `signoff`
-1.6d.
+its parasitics, the abstract against the pin edges, the free M7 tracks and
+the GDS, and both netlists, read back against the LEF masters, against the
+database (doc/integration.rst, section Hand-off views). On the release 1.1
+run's database every check passes. Every checked figure of the nine models
+lies within 0.92 ps of flat timing against the check's 3 ps, `tx_data[0]`
+within 0.33 ps where release 1.0 missed by up to 5.82 ps, and both
+netlists match the database (175,069 instances with supply pins, 54,654 in
+the netlist for timing). The release's tools are those of the Tools
+section below, at the versions it was built with: Yosys 0.69, OpenROAD 26Q2
+with OpenROAD-flow-scripts, Verilator 5.046, Icarus Verilog 13.0, KLayout
+0.30.12, Python 3.11 and `signoff` 1.6d.
 
 ## Documents
 
@@ -154,7 +167,7 @@ and the `signoff` command, which is the project's sign-off. Only
 | `make ci` | the test command that CI runs (`.ci/run` calls it): model tests, unit benches, the bench, coverage and mutants through `signoff`, the CK_TX pulse test, the flow through global placement and repair, `signoff --early` on the placed database, the floorplan and scan rules, and the own checks below. Placement and the mutants run side by side from the start, the short steps beside them, and the steps on the placed database together; a clean clone of b478012 with an empty HOME took 23.6 min with a sign-off run beside it, and one of 0ac15f8 26.5 min on an otherwise idle machine, placement 23.8 min of it (39 min with the steps in sequence) |
 | `make place` | synthesis through global placement and repair, one database per stage under `build/flow` |
 | `make cts cts-report` | the clock-tree stage and the insertion and skew table for FULL and HALF at SS and FF |
-| `make grt route eco final gds` | global route with repair in FULL, hold repair in SHIFT, detailed route, the ECO rounds, the final database and netlist, the GDS. The ECO rounds run one mode and corner a session: hold at FF in SHIFT, FULL and HALF, then setup (to +5 ps) and slew at SS, then slew and hold at FF in each mode, by threshold swaps that keep every wire. A round that adds, resizes or moves cells first splits the loads of nets within 75% of the slew limit, then legalizes, which takes the wires off most nets, and routes them again (62.4 min on 14 threads in the release run; runs/eco_incremental.rst). A round with nothing to repair passes its database on unchanged. `ECO=0` takes the detailed route's database instead |
+| `make grt route eco final gds` | global route with repair in FULL, hold repair in SHIFT, detailed route, the ECO rounds, the final database and netlist, the GDS. The ECO rounds run one mode and corner a session: hold at FF in SHIFT, FULL and HALF, then setup (to +5 ps) and slew at SS, then slew and hold at FF in each mode, by threshold swaps that keep every wire. A round that adds, resizes or moves cells first splits the loads of nets within 75% of the slew limit, then legalizes, which takes the wires off most nets, and routes them again (56.4 min on 14 threads in the release 1.1 run; runs/release_1_1.rst). A round with nothing to repair passes its database on unchanged. `ECO=0` takes the detailed route's database instead |
 | `make clocks-final` | the insertion and skew table from the final database with extracted wires |
 | `make views views-check` | the hand-off views from the final database into build/views (GDS, database, netlists with and without supplies, SPEF for SS, TT and FF, self-contained SDC for each mode, a Liberty timing model for each mode and corner, one session each, and the LEF abstract with the free M7 tracks open), then their checks: the models against flat timing of the netlist and SPEF, the abstract's pins and free tracks, and both netlists, read back against the LEF masters, against the database's instances, connections and supply pins |
 | `make rate-switch-sta clock-table output-wires` | the enable checks and CK_TX pulse widths at SS and FF in each mode, the clock table, and each output's distance to its driver and register, from a routed database (`RECORD_INPUT`), for runs/rate_switch.rst, runs/clock_table.rst and runs/output_registers.rst |
@@ -175,32 +188,31 @@ holds every generated file and is not committed.
 Found by the project's own runs, probes and review, and not yet mended:
 
 - The CK_TX low phase at the register clock pins in FULL is under 470 ps on
-  the routed database (signoff/pending, runs/rate_switch.rst). The AO222 mux
-  and the leaf buffers on long input wires give most of it. A NAND2 for each
-  source into a NAND3 would take 17.5 of the 40.8 ps at SS, and no studied
-  change reaches 470 ps at both corners. The RTL is frozen, so the mux is
-  unchanged.
-- `make views-check` fails on the timing model of `tx_data[0]`
-  (signoff/pending). The output registers lie beside the SRAM read data,
-  not next to their pins as the plan first placed them, and 228 outputs are
-  driven over more than 50 um. Holding the registers in the north strip
-  raised the wire length by 20% (runs/output_registers.rst); a port buffer
-  next to each pin has not been tried (Design review, row L-1).
-- Any ECO round that changes a cell routes most nets again (about an hour).
-  Its legalizer places every cell anew, so the global router destroys the
-  wires of most nets. With the unchanged cells locked the route kept them,
-  but stopped on DRT-1231 at an unchanged scan pin, and its first two
-  iterations took as long as before (runs/eco_incremental.rst).
+  the routed database, 429.59 ps at SS and 445.69 ps at FF without derate in
+  the release 1.1 run (signoff/pending, runs/rate_switch.rst). The AO222 mux
+  and the leaf buffers on long input wires give most of it. A study on the
+  clean-checkout run's database found that a NAND2 for each source into a
+  NAND3 would take 17.5 of the 40.8 ps at SS, and no studied change reaches
+  470 ps at both corners. The RTL is frozen, so the mux is unchanged.
+- Any ECO round that changes a cell routes most nets again (56.4 min in the
+  SHIFT round of the release 1.1 run). Its legalizer places every cell
+  anew, so the global router destroys the wires of most nets. With the
+  unchanged cells locked the route kept them, but stopped on DRT-1231 at an
+  unchanged scan pin, and its first two iterations took as long as before
+  (runs/eco_incremental.rst).
 - The load split before an ECO route is judged on the routed wires that the
-  route then replaces; no margin is proved by a run.
+  route then replaces, so its margin is not proved. On the final database
+  of the release 1.1 run the worst slew is 277.9 ps at SS and 278.1 ps at FF
+  against 320 ps, but that is one run.
 - A hold miss that the last rounds at FF find goes to the general round;
-  no setup round follows its route. The release run found none.
+  no setup round follows its route. The release 1.1 run found none.
 - CI took 23.6 min on a clean clone of b478012 with an empty HOME, with a
   sign-off run beside it, against the 20 min aimed at. Synthesis and
   placement took 20.5 min of it on their 8 threads, and the early sign-off
-  run on the placed database 3 min after them.
-- Three mutants survive (28 of 30 and 19 of 20 caught at commit 0a5299d):
-  `wr_gray` kept through the CK_FAB link reset, and two phases of the
+  run on the placed database 3 min after them. A clean clone of 091a094
+  took 33.4 min at low priority beside a detailed route of 12 threads.
+- Three mutants survive (28 of 30 and 19 of 20 caught in the release 1.1
+  run): `wr_gray` kept through the CK_FAB link reset, and two phases of the
   mailbox handshake. No port or register shows them (Plan, section on the
   testbench).
 - `CREDIT_ERRORS` counts one VC's returns that cross to CK_TX in one
