@@ -711,7 +711,11 @@ The checks are the following.
        held to the same comparison, without the cells that have no signal
        pins and without the supply pins.
 
-``make views-check`` runs every check and fails if any of them failed.
+``make views-check`` runs every check and fails if any of them failed. The
+netlists check failed, as it should, on a copy of the release 1.0 run's
+views in which one filler's VDD was tied to VSS in ``link_tx_pg.v`` and one
+inverter input moved to another net in ``link_tx.v``, and passed on the
+unedited copy.
 
 Known weaknesses
 ----------------
