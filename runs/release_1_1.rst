@@ -25,6 +25,11 @@ frozen, antenna, rebuilt, levels, faults`` (runs/release_1_1_signoff.txt).
 The lock check ran and passed. The own scripts passed (``signoff: 6 passed,
 0 failed``). The run took 13,620 s (3 h 47 min) in all.
 
+After the run, ``signoff run signoff/link_tx.toml --release -j 8`` on the
+same database and build, with the release bars, in a folder of its own,
+read ``SIGNOFF PASS link_tx: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` as well, with the same figures (28 min).
+
 Stages
 ------
 

@@ -105,7 +105,9 @@ Release 1.1 is commit 1e3356b, with the RTL frozen at f34d972. Its
 clean-checkout `make signoff` (runs/release_1_1.rst) built every stage from
 a fresh clone on an empty build folder, read `SIGNOFF PASS link_tx: 29
 passed`, and passed every own script that it runs (`signoff: 6 passed, 0
-failed`). The commits after 1e3356b change the views check, the documents
+failed`). A second sign-off run of its database with the release bars
+(`signoff run --release`) read `SIGNOFF PASS` too. The commits after
+1e3356b change the views check, the documents
 and the records only, so every stage of the flow, and with it the database,
 the GDS and the views, is that of 1e3356b.
 
