@@ -1,0 +1,196 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# Clock mux ECO on the release database: the AO222 at the CK_TX root is replaced by a
+# NAND2 for each clock source and a NAND3, placed at the AO222's site with every other
+# cell locked, and only the nets of the new cells are routed again.
+read_libraries
+read_db $::env(FLOW_INPUT)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set start [clock seconds]
+
+set nand2 [$db findMaster $::env(ECO_NAND2_MASTER)]
+set nand3 [$db findMaster $::env(ECO_NAND3_MASTER)]
+if {$nand2 eq "NULL" || $nand3 eq "NULL"} {
+  puts "\[ERROR\] no master $::env(ECO_NAND2_MASTER) or $::env(ECO_NAND3_MASTER)"
+  exit 1
+}
+
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "\[ERROR\] [$inst getName]/$pin is not connected"
+    exit 1
+  }
+  return [$iterm getNet]
+}
+
+# the AO222 and its nets
+set mux [$block findInst u_tx_clock_mux.u_mux]
+if {$mux eq "NULL" || ![string match AO222* [[$mux getMaster] getName]]} {
+  puts "\[ERROR\] no AO222 at u_tx_clock_mux.u_mux"
+  exit 1
+}
+foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+  set nets($pin) [net_of $mux $pin]
+}
+lassign [$mux getLocation] mux_x mux_y
+set micron [$block getDbUnitsPerMicron]
+puts [format "AO222 %s at %.3f %.3f um" [[$mux getMaster] getName] \
+  [expr {double($mux_x) / $micron}] [expr {double($mux_y) / $micron}]]
+
+# placement before the change
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# fill cells beside the AO222 make room for the new cells
+set fill_removed {}
+set reach [expr {3 * $micron}]
+set rows [expr {round(0.6 * $micron)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {abs($x - $mux_x) <= $reach && abs($y - $mux_y) <= $rows} {
+    lappend fill_removed [$inst getName]
+  }
+}
+foreach name $fill_removed {
+  odb::dbInst_destroy [$block findInst $name]
+}
+puts "fill cells removed: [llength $fill_removed]"
+foreach name [lsort $fill_removed] {
+  puts "  removed fill: $name"
+}
+
+# NAND2 for each source into a NAND3
+odb::dbInst_destroy $mux
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType SIGNAL
+  return $net
+}
+set full_clock_n [new_net u_tx_clock_mux.full_clock_n]
+set half_clock_n [new_net u_tx_clock_mux.half_clock_n]
+set scan_clock_n [new_net u_tx_clock_mux.scan_clock_n]
+set gates [list \
+  u_tx_clock_mux.u_full_nand $nand2 [list A $nets(A1) B $nets(A2) Y $full_clock_n] \
+  u_tx_clock_mux.u_half_nand $nand2 [list A $nets(B1) B $nets(B2) Y $half_clock_n] \
+  u_tx_clock_mux.u_scan_nand $nand2 [list A $nets(C1) B $nets(C2) Y $scan_clock_n] \
+  u_tx_clock_mux.u_mux_nand $nand3 [list A $full_clock_n B $half_clock_n C $scan_clock_n Y $nets(Y)]]
+set new_cells {}
+foreach {name master pins} $gates {
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  $inst setLocation $mux_x $mux_y
+  $inst setPlacementStatus PLACED
+  lappend new_cells $inst
+}
+global_connect
+
+# Every other cell is locked while the new ones are legalized, since the legalizer
+# otherwise places each cell anew and the incremental global route then takes all their
+# nets as changed.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    lassign [$inst getLocation] x y
+    puts [format "new cell %s %s at %.3f %.3f um" $name [[$inst getMaster] getName] \
+      [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    continue
+  }
+  if {[dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    puts "moved: $name"
+    incr moved
+  }
+}
+if {$moved} {
+  puts "\[ERROR\] $moved cells that the ECO does not change have moved"
+  exit 1
+}
+
+# wires of every net on a new cell
+set touched {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  puts "net routed again: $name"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets routed again: [dict size $touched]"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_clock_mux_congestion.rpt
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# The router can stop on a pin of an untouched net that has lost its access point beside
+# the new cells (DRT-1231). That net's wires are taken off too and the route runs again.
+set_thread_count $::env(NUM_CORES)
+set attempts 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_clock_mux_drc.rpt -verbose 1} message]} {
+  incr attempts
+  # the error carries only its code, so the pin comes from the stage's log
+  set log [open [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]]
+  set text [read $log]
+  close $log
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempts > 4 || $message ne "DRT-1231" || [llength $found] == 0} {
+    puts "\[ERROR\] detailed route: $message"
+    exit 1
+  }
+  set pin_name [string map {\\ {}} [lindex $found end]]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set net [net_of $inst [string range $pin_name [expr {$split + 1}] end]]
+  puts "DRT-1231 on [$net getName]: its wires are taken off and the route runs again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set touched [$net getName] $net
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_clock_mux_antennas.log
+if {![design_is_routed]} {
+  puts "\[ERROR\] the design has unrouted nets"
+  exit 1
+}
+global_connect
+check_supplies
+report_design_area
+
+puts "nets routed again: [dict size $touched]"
+puts "ECO wall time: [expr {[clock seconds] - $start}] s"
+
+write_db $::env(FLOW_OUTPUT)

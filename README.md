@@ -181,9 +181,12 @@ and the `signoff` command, which is the project's sign-off. Only
 
 A stage is redone only when the content of its inputs changes. The
 thread counts (`FLOW_CORES`, default 8, and `ECO_CORES`, default 14) are
-inputs too, since a route repeats exactly only at one thread count: a
-`make` call with another count redoes the flow from synthesis. `build/`
-holds every generated file and is not committed.
+inputs too, since a route differs between thread counts: a `make` call
+with another count redoes the flow from synthesis. Two clean builds of one
+commit at the same counts are identical up to the clock tree, but part in
+the timing repair that follows it, so the later databases and figures
+differ (run record "Clock mux ECO, first trial", section Repeatability).
+`build/` holds every generated file and is not committed.
 
 ## Known weaknesses
 
