@@ -1,7 +1,7 @@
 Clock mux ECO, first trial
 ==========================
 
-The ECO of the plan section "Clock mux ECO" (doc/clock_mux_eco.rst) replaces
+The ECO of the document "Clock mux ECO" replaces
 the AO222 at the CK_TX root by three NAND2 cells and a NAND3. Its layout
 stage, flow/eco_clock_mux.tcl, was tried once on a copy of the detailed-route
 database (5_2_detail_route.odb) of a clean build of commit 148f019 on this
