@@ -66,8 +66,8 @@ What did not run
 - The patched RTL and constraints in ``eco/``, the enable checks by
   ``report_checks`` and the CK_TX phases on the ECO's database.
 
-Repeatability of the release flow
----------------------------------
+Repeatability
+-------------
 
 Two clean builds of commit 148f019 ran side by side on this machine from
 fresh clones, each with the default thread counts. Their files were compared
@@ -83,15 +83,92 @@ by MD5 after each stage.
      - yes
    * - 4_1_cts_tree.odb (the tree, before its timing repair)
      - yes
-   * - 4_1_cts.odb (after repair_design, setup and hold repair and
-       legalization)
+   * - 4_1_cts.odb (after repair_design, setup and hold repair,
+       legalization and mirroring)
      - no
    * - 5_1_global_route.odb
      - no
 
-The two builds part in the clock-tree stage after the tree is built, in the
-repair and legalization steps that follow it, and every later stage
-differs. The step that parts them was not isolated in this session.
-Therefore a build does not repeat exactly from that stage on, even at one
-thread count, and the README's statement that a route repeats at one thread
-count does not hold for the whole flow.
+The two clock-tree logs (1,991 lines each) differ in one line, the result
+of ``optimize_mirroring``, the stage's last step:
+
+::
+
+   build 1  [INFO DPL-0022] HPWL after           434543.7 u
+   build 2  [INFO DPL-0022] HPWL after           434543.0 u
+
+Every slack line before it is equal. A dump of both databases found six
+differences in about 54,000 instances, all orientations: five SLVT BUFx16f
+delay buffers of the CK_TX tree and one register
+(``u_fab_ingress.wr_data[369]``). Masters, locations and connections are
+equal.
+
+The stage was run again, twice, on the same input, in a scratch copy of the
+flow at 8 threads. Both runs also stopped once before the mirroring step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Output MD5
+     - Cells mirrored
+     - HPWL after, um
+   * - build 1
+     - 3e900de2
+     - 21,154
+     - 434,543.7
+   * - build 2
+     - 7b4670ec
+     - 21,154
+     - 434,543.0
+   * - stage, run a
+     - 3e900de2
+     - 21,154
+     - 434,543.7
+   * - stage, run b
+     - 2b616bc0
+     - 21,155
+     - 434,543.8
+   * - stage up to the mirroring, runs a and b
+     - 7839e4e4 in both
+     -
+     -
+
+The repairs and the legalization repeat. Only the mirroring, run in the
+stage's own session, varies. ``optimize_mirroring`` alone, on the
+legalized database read afresh, gave one result in 24 runs (5 each at 8
+and 1 threads, with and without address randomization, and 4 after reading
+other databases first). The cause is inferred from the tool's public source
+and not shown. The candidate nets come from a hash map keyed by address and
+are sorted by an unstable sort, and a flip that leaves the wire length
+unchanged is kept. Where candidates tie, the outcome depends on the heap
+layout that the steps before it leave.
+
+.. list-table:: Figures of the two builds
+   :header-rows: 1
+
+   * - Figure
+     - Build 1
+     - Build 2
+   * - placement setup, hold WNS
+     - +16.31, -7.43 ps
+     - the same
+   * - clock tree after repair: setup, hold WNS
+     - -5.5, -12.0 ps
+     - the same
+   * - global route wire
+     - 576,333 um
+     - 576,277 um
+   * - global route before repair: setup WNS, TNS
+     - -41.9, -757.0 ps
+     - -42.8, -830.4 ps
+   * - global route after repair: setup, hold WNS
+     - +3.7, +12.0 ps
+     - +4.1, +11.3 ps
+
+So six flipped cells make a 0.4 to 0.9 ps spread at global route, which
+then grows through the later stages. The global route stage also ends with
+``optimize_mirroring``, and whether it repeats on an equal input was not
+run. A fix that was not applied runs the mirroring in a session of its own
+on the written database, or leaves it out (1.3% of wire length). Either
+changes the release flow, so it waits for the next release of the flow.

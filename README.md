@@ -183,9 +183,10 @@ A stage is redone only when the content of its inputs changes. The
 thread counts (`FLOW_CORES`, default 8, and `ECO_CORES`, default 14) are
 inputs too, since a route differs between thread counts: a `make` call
 with another count redoes the flow from synthesis. Two clean builds of one
-commit at the same counts are identical up to the clock tree, but part in
-the timing repair that follows it, so the later databases and figures
-differ (run record "Clock mux ECO, first trial", section Repeatability).
+commit at the same counts are identical up to the clock tree's last
+legalization. The mirroring step after it flips a few cells differently
+from run to run, so the later databases differ, by 0.4 to 0.9 ps at global
+route (run record "Clock mux ECO, first trial", section Repeatability).
 `build/` holds every generated file and is not committed.
 
 ## Known weaknesses
