@@ -6,7 +6,9 @@ it, its fix and the test or run that covers it. Rows DR-1 to DR-13 come from
 the review before design work, rows R2-1 to R2-6 from a second review of the
 revised plan, rows M-1 to M-4 from counterexamples of the protocol models
 (Plan, section Protocol models), rows V-1 to V-3 from the bench, its mutants
-and probes, and row L-1 from the routed layout. Test names are runs of the testbench unless
+and probes, row L-1 from the routed layout, and rows E-1 to E-10 from a
+review of the clock mux ECO plan (document "Clock mux ECO"), which worked
+cases on small OpenSTA netlists of the four NAND cells. Test names are runs of the testbench unless
 marked otherwise. A run marked as passing passes on the RTL at ``NUM_VC`` =
 4, 5 and 8 and in the sign-off bench of the release 1.1 run (commit
 1e3356b). Figures from the clock-tree trial rest on placement parasitics and
@@ -378,3 +380,108 @@ the typical-only SRAM views, so they are estimates.
        driven over more than 20.4 um (none over 50 um, six ``scan_out``
        pins over 20 um). ``make views-check`` passes on its database, with
        the model of ``tx_data[0]`` 0.30 to 0.33 ps off flat timing
+   * - E-1
+     - critical
+     - The ECO plan cuts the enable arc (B to Y) of both NAND2 cells and the
+       clock arc of the unselected one. With B to Y cut, OpenSTA infers no
+       clock gating check, so neither enable has a setup or hold check, and
+       an enable that changes while its clock is high would pass sign-off.
+     - Per mode, disable every arc of the unselected NAND2 (both in SHIFT)
+       and keep B to Y of the selected one live. In a test netlist this left
+       exactly one check of each kind, FULL at ``u_full_nand/B`` (setup
+       913.0, hold 478.5 ps required), HALF at ``u_half_nand/B`` (1,826.0 and
+       949.0 ps).
+     - a script that reports the checks at each NAND2 B pin in every mode at
+       SS and FF on the ECO database, seen to fail on the plan's first
+       constraints
+     - open
+   * - E-2
+     - major
+     - With only the clock arc of the unselected NAND2 cut, its enable
+       reaches the NAND3 as data beside the live clock and gets a false
+       gating check there (FULL, ``u_mux_nand/B`` against CK_TXF). This
+       OpenSTA has no ``set_disable_clock_gating_check``.
+     - The whole-cell disable of E-1.
+     - the E-1 script, which also finds no check at any ``u_mux_nand`` pin
+     - open
+   * - E-3
+     - major
+     - The predicted distortion assumes a sharp input edge. At 60 ps slew on
+       ``ck_txf`` every NAND pair tried is worse than the AO222 at FF (low
+       phase -5.2 ps for NAND2xp5 into NAND3x1, -3.3 ps for the AO222).
+     - Choose the cells at the extracted slew at the NAND2 A pins at SS and
+       FF, state that slew, and keep ``ck_txf`` on the NAND3's A pin.
+     - rise and fall CK_TX latency at the mux output and the register pins on
+       the ECO database, and the clock pulse test
+     - open
+   * - E-4
+     - major
+     - The plan's figures do not add up: 470.5 - 4.7 - 0.7 is 465.1 ps at the
+       mux output, not 466.6 ps, and the register-pin gain exceeds the mux
+       gain by 4.9 ps (SS) and 2.1 ps (FF). The register pins stay 16 to 23
+       ps short.
+     - Reconcile the figures with the run that made them, state the
+       acceptance figure and keep the miss in the pending list.
+     - the ECO sign-off run and ``make rate-switch-sta`` on its database
+     - open
+   * - E-5
+     - major
+     - In SHIFT, CK_SCAN clocks both trees. The NAND path from ``ck_scan`` to
+       CK_TX is 7.0 ps slower at FF than the AO222's (13.6 ps at SS), which
+       takes that much hold slack from one direction of each CK_FAB to CK_TX
+       path, and the plan has no hold repair.
+     - Size and pin the scan branch to match the AO222's C1 arc, keep the
+       ``fab_clock_root`` branch of ``ck_scan``, time hold at FF in all modes
+       inside the ECO stage and allow bounded delay cells under ``except``.
+     - sign-off hold at FF in SHIFT, CK_SCAN latency at both trees before and
+       after
+     - open
+   * - E-6
+     - major
+     - The ``[frozen]`` exceptions leave out the fill added after placement
+       and any cell changed on the ports-to-mux path or added by a hold
+       repair.
+     - List the new fill, name any other changed cell and its nets, and give
+       each clock-tree difference a reason.
+     - the ECO sign-off run (``frozen``)
+     - open
+   * - E-7
+     - minor
+     - Taking the wires off all of ``scan_mode`` and ``ck_scan`` reroutes
+       long nets across the block, and rerouting ``ck_txf`` moves its branch
+       to the enable synchronizers' inverter, on which the enable hold margin
+       depends.
+     - Keep the other branches where the tools allow, and compare the latency
+       at the inverter and at ``fab_clock_root`` before and after.
+     - ``nets_rerouted`` and the latency comparison on the ECO database
+     - open. The trial on a detailed-route database took the wires off 10
+       nets
+   * - E-8
+     - minor
+     - The four cells need about twice the AO222's 12 sites, and the plan
+       gives no fallback if the fill around it is too small.
+     - Check the free sites at the AO222 first and state the fallback.
+     - the ECO placement log and ``check_placement``
+     - open. In the trial, 51 fill cells within 3 um and two rows held the
+       four cells
+   * - E-9
+     - minor
+     - The glitch argument leaves out a ``scan_mode`` change and a
+       ``rst_tx_n`` assertion while a PHY clock runs. A ``scan_mode`` fall in
+       the middle of a high phase can bring an enable back through
+       ``u_clear`` and cut a pulse short.
+     - State both behaviours in the specification.
+     - the clock pulse test with ``scan_mode`` entry and exit and
+       ``rst_tx_n`` at several phases of a running ``ck_txf``
+     - open
+   * - E-10
+     - minor
+     - The plan's insertion claim of about 2 ps less than the AO222 was not
+       reproduced: NAND2xp5 into NAND3x1 at SS was 6.6 ps slower, and the
+       NAND3's B and C pins add 2.0 and 4.2 ps over A, so HALF is slower than
+       FULL. The baseline of 269.9 to 327.1 ps is not the release 1.1 run's
+       figure.
+     - Restate insertion for each mode with the run that made it. The worst
+       case, about 333.7 ps, is within the 350 ps limit.
+     - ``make clocks-final`` and ``make clock-table`` on the ECO database
+     - open
