@@ -15,6 +15,7 @@ all: place
 -include flow/views.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include flow/eco.mk
 
 test:
 	python3 -m pytest -q tests

@@ -9,11 +9,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set start [clock seconds]
 
-set nand2 [$db findMaster $::env(ECO_NAND2_MASTER)]
-set nand3 [$db findMaster $::env(ECO_NAND3_MASTER)]
-if {$nand2 eq "NULL" || $nand3 eq "NULL"} {
-  puts "\[ERROR\] no master $::env(ECO_NAND2_MASTER) or $::env(ECO_NAND3_MASTER)"
-  exit 1
+foreach {cell variable} {full ECO_FULL_NAND half ECO_HALF_NAND scan ECO_SCAN_NAND mux ECO_MUX_NAND} {
+  set masters($cell) [$db findMaster $::env($variable)]
+  if {$masters($cell) eq "NULL"} {
+    puts "\[ERROR\] no master $::env($variable)"
+    exit 1
+  }
 }
 
 proc net_of {inst pin} {
@@ -80,10 +81,10 @@ set full_clock_n [new_net u_tx_clock_mux.full_clock_n]
 set half_clock_n [new_net u_tx_clock_mux.half_clock_n]
 set scan_clock_n [new_net u_tx_clock_mux.scan_clock_n]
 set gates [list \
-  u_tx_clock_mux.u_full_nand $nand2 [list A $nets(A1) B $nets(A2) Y $full_clock_n] \
-  u_tx_clock_mux.u_half_nand $nand2 [list A $nets(B1) B $nets(B2) Y $half_clock_n] \
-  u_tx_clock_mux.u_scan_nand $nand2 [list A $nets(C1) B $nets(C2) Y $scan_clock_n] \
-  u_tx_clock_mux.u_mux_nand $nand3 [list A $full_clock_n B $half_clock_n C $scan_clock_n Y $nets(Y)]]
+  u_tx_clock_mux.u_full_nand $masters(full) [list A $nets(A1) B $nets(A2) Y $full_clock_n] \
+  u_tx_clock_mux.u_half_nand $masters(half) [list A $nets(B1) B $nets(B2) Y $half_clock_n] \
+  u_tx_clock_mux.u_scan_nand $masters(scan) [list A $nets(C1) B $nets(C2) Y $scan_clock_n] \
+  u_tx_clock_mux.u_mux_nand $masters(mux) [list A $full_clock_n B $half_clock_n C $scan_clock_n Y $nets(Y)]]
 set new_cells {}
 foreach {name master pins} $gates {
   set inst [odb::dbInst_create $block $master $name]

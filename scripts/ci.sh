@@ -41,7 +41,8 @@ count() {
 
 # The machine has 15 cores. make place takes the 8 of FLOW_CORES (flow/flow.mk) and the
 # mutants 5, which leaves 2 for the short steps (unit_tests runs two benches at once).
-# The clock pulse build runs verilator on 4 cores, so it waits for the mutants.
+# The clock pulse builds run verilator on 4 cores, so they wait for the mutants, and the
+# ECO bench takes 2 of the mutants' cores once they are done.
 step flow_place make place &
 place_pid=$!
 step signoff_bench make mutants SIGNOFF_JOBS=5 &
@@ -55,16 +56,28 @@ count unit_tests $?
 step four_state make four-state
 count four_state $?
 
+# patched copy of the RTL and tests for the ECO steps
+step eco_src make eco-src
+count eco_src $?
+step eco_unit_tests env RTL=build/eco/src/rtl OUT=build/eco/unit bash tests/unit/cdc_run.sh
+count eco_unit_tests $?
+
 wait "$bench_pid"
 count signoff_bench $?
+step eco_bench make eco-bench SIGNOFF_JOBS=2 &
+eco_bench_pid=$!
 step clock_pulse bash tests/run_clock_pulse.sh
 count clock_pulse $?
+step eco_clock_pulse env RTL=build/eco/src/rtl BENCH=build/eco/src/tests/clock_pulse_tb.sv \
+    OUT=build/eco/tb/clock_pulse bash tests/run_clock_pulse.sh
+count eco_clock_pulse $?
 
 wait "$place_pid"
 place_status=$?
 count flow_place $place_status
 
-# steps on the placed database, alone on the machine, so the early run keeps SIGNOFF_JOBS (8)
+# steps on the placed database, beside the ECO bench at most, so the early run keeps
+# SIGNOFF_JOBS (8)
 # Each make below is told that the placed database is old (-o), so that it does not
 # hash the stage stamps again. Four makes rewriting the same stamp files at once could
 # corrupt a stamp and start synthesis and placement over.
@@ -90,6 +103,9 @@ else
         count "$name" 1
     done
 fi
+
+wait "$eco_bench_pid"
+count eco_bench $?
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

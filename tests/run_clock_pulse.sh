@@ -2,14 +2,17 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/tb/clock_pulse
+# a patched copy of the RTL and this bench can stand in for the release's own
+rtl=${RTL:-rtl}
+bench=${BENCH:-tests/clock_pulse_tb.sv}
+out=${OUT:-build/tb/clock_pulse}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY -j 4 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY -j "${JOBS:-4}" \
   --top-module clock_pulse_tb -Mdir "$out/obj" \
   tb/link_tx_flit_pkg.sv tb/link_tx_score_pkg.sv tb/fabric_driver.sv tb/link_partner.sv \
-  tests/clock_pulse_tb.sv rtl/*.sv models/*.sv \
+  "$bench" "$rtl"/*.sv models/*.sv \
   -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   -v "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
