@@ -471,9 +471,19 @@ the typical-only SRAM views, so they are estimates.
        the middle of a high phase can bring an enable back through
        ``u_clear`` and cut a pulse short.
      - State both behaviours in the specification.
-     - the clock pulse test with ``scan_mode`` entry and exit and
-       ``rst_tx_n`` at several phases of a running ``ck_txf``
-     - open
+     - ``clock_events_tb`` (``tests/run_clock_pulse.sh`` with
+       ``TOP=clock_events_tb``): ``scan_mode`` rise and fall and
+       ``rst_tx_n`` fall and release at 8 phases of a running ``ck_txf``
+       and ``ck_txh``, 160 cases
+     - closed. In the RTL a ``scan_mode`` fall brings no enable back at once.
+       The enables return only through their synchronizers, and CK_TX
+       restarts from ``ck_txf`` with full phases. Only the phase in progress
+       at a ``scan_mode`` change or an ``rst_tx_n`` fall, and the phase that
+       starts at a ``scan_mode`` rise, are cut. The interface specification
+       (sections Resets and Scan) now states this. The test passes on the
+       release and the patched RTL (54,689 phases, none else under 470 ps)
+       and fails on two broken copies of the mux that bring an enable back
+       at a ``scan_mode`` or ``rst_tx_n`` change (145 and 175 errors)
    * - E-10
      - minor
      - The plan's insertion claim of about 2 ps less than the AO222 was not

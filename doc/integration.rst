@@ -259,8 +259,11 @@ Clocks
 CK_FAB is asynchronous to the PHY clocks, and every crossing between them is
 synchronized inside the block. CK_TX is the output of the glitch-free rate
 mux (``tx_clock_mux``), which selects ``ck_txf`` or ``ck_txh`` and makes no
-CK_TX pulse shorter than half a CK_TXF period. With ``scan_mode`` high the mux
-and the scan mux at the CK_FAB root take ``ck_scan`` instead.
+CK_TX pulse shorter than half a CK_TXF period in operation. A fall of
+``rst_tx_n`` and a change of ``scan_mode`` can cut the CK_TX phase in
+progress (interface specification, sections Resets and Scan). With
+``scan_mode`` high the mux and the scan mux at the CK_FAB root take
+``ck_scan`` instead.
 
 The clock trees start at the block pins. Their insertion delay must be 350 ps
 or less at SS, mux included, and the skew of a domain 80 ps or less over all

@@ -557,6 +557,15 @@ CK_FAB side in reset, and then waits three more CK_TX cycles. The first flit
 follows, and ``tx_valid`` rises no earlier than the 15th rising edge of CK_TX
 after the later pin rises.
 
+A fall of ``rst_tx_n`` clears both PHY clock enables of the rate mux at once,
+so a CK_TX high phase in progress ends at the fall, however short it then is.
+This is allowed because the CK_TX side is in reset from the same instant.
+CK_TX stays low while ``rst_tx_n`` is low. After the release it restarts from
+``ck_txf`` within three rising edges of ``ck_txf``, whatever the rate before
+the reset, so ``ck_txf`` must run at the release. If ``CONTROL.rate_half`` is
+1, the block then switches to CK_TXH as after a write. From the release on,
+no CK_TX phase is shorter than half a CK_TXF period.
+
 Scan
 ----
 
@@ -584,3 +593,14 @@ included, at the next rising edge of ``ck_scan``. ``tx_valid`` therefore
 carries on through ``rst_fab_n``, and ``fab_in_ready`` and configuration
 accesses carry on through ``rst_tx_n``. Each side leaves reset at the first
 ``ck_scan`` edge with its own pin high.
+
+``scan_mode`` changes only before and after a test, and neither change keeps
+the state of the block. A rise clears both PHY clock enables and passes
+``ck_scan`` to CK_TX at once, so the CK_TX phase in progress at the rise and
+the phase that starts with it can be of any length. A fall stops CK_TX at
+once, which ends a ``ck_scan`` high phase in progress. CK_TX then restarts
+from ``ck_txf`` as after a release of ``rst_tx_n`` (section Resets), whatever
+the rate before the test. No other CK_TX phase is shortened by a change of
+``scan_mode``. Both reset pins must be asserted after ``scan_mode`` falls and
+before the block is used, because the registers and the rate selection are
+left as the test set them.

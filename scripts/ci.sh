@@ -71,6 +71,11 @@ count clock_pulse $?
 step eco_clock_pulse env RTL=build/eco/src/rtl BENCH=build/eco/src/tests/clock_pulse_tb.sv \
     OUT=build/eco/tb/clock_pulse bash tests/run_clock_pulse.sh
 count eco_clock_pulse $?
+step clock_events env BENCH=tests/clock_events_tb.sv TOP=clock_events_tb bash tests/run_clock_pulse.sh
+count clock_events $?
+step eco_clock_events env RTL=build/eco/src/rtl BENCH=tests/clock_events_tb.sv TOP=clock_events_tb \
+    OUT=build/eco/tb/clock_events bash tests/run_clock_pulse.sh
+count eco_clock_events $?
 
 wait "$place_pid"
 place_status=$?
