@@ -1,0 +1,157 @@
+Repeatability of the release flow
+=================================
+
+Two builds of one commit do not give the same database. The stages repeat
+exactly up to the end of the clock tree's own build, and from there on every
+stage that ends with ``optimize_mirroring`` (the clock-tree stage and the
+global route) can flip a different cell of a tie. The flips are
+orientations only, but the routes and repairs that follow see them, so the
+final figures spread by a few picoseconds. This record gives where the
+builds part and how far the figures spread.
+
+Clock tree
+----------
+
+Two clean builds of commit 148f019 ran side by side from fresh clones, each
+with the default thread counts. Their files were compared by MD5 after each
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage output
+     - Same in both builds
+   * - 1_2_yosys.v, 2_1_floorplan to 2_5_pdn, 3_1_global_place,
+       3_2_scan_stitch, 3_3_repair
+     - yes
+   * - 4_1_cts_tree.odb (the tree, before its timing repair)
+     - yes
+   * - 4_1_cts.odb (after repair_design, setup and hold repair,
+       legalization and mirroring)
+     - no
+
+The two clock-tree logs differ in one line, the result of
+``optimize_mirroring``, the stage's last step::
+
+   build 1  [INFO DPL-0022] HPWL after           434543.7 u
+   build 2  [INFO DPL-0022] HPWL after           434543.0 u
+
+The databases differ in six orientations: five SLVT BUFx16f delay buffers of
+the CK_TX tree and one register (``u_fab_ingress.wr_data[369]``). Two
+reruns of the stage on one input repeated exactly up to the mirroring (MD5
+7839e4e4 both times) and parted after it. ``optimize_mirroring`` alone, on
+the legalized database read afresh, gave one result in 24 runs.
+
+Global route
+------------
+
+The global route stage of commit 1e3356b ran five times on one input, the
+clock-tree database of a clean build of 1e3356b (MD5 3156633b), at the
+flow's 8 threads: twice as the release script, once as that build's own
+stage, and twice as a copy of the script that writes a database after each
+step.
+
+The five logs are equal line by line, apart from times and memory, except
+that one run mirrored one cell more::
+
+   [INFO DPL-0020] Mirrored 21685 instances      (four runs)
+   [INFO DPL-0020] Mirrored 21686 instances      (one run)
+
+Every figure of the stage repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Every run
+   * - setup WNS, TNS before repair
+     - -41.9 ps, -757.0 ps
+   * - hold WNS before repair
+     - -19.0 ps
+   * - setup WNS, hold WNS after repair
+     - +4.2 ps, +12.0 ps
+   * - wire length, overflow
+     - 576,321 um, none on any layer
+   * - cells added by design, setup and hold repair
+     - 4, 85, 614
+   * - route guides (5_1_route.guide)
+     - MD5-equal
+
+The five databases all differ by MD5. Placement, connections and the
+preferred access point of every pin are equal. What differs is the
+orientation of four CK_TXF delay buffers (two adjacent pairs, of which the
+mirroring flips one of each, a different one from run to run), one register
+in one run, and the numbering of two equivalent access patterns of some
+masters. The databases written after each step are equal after pin access
+and after the global route. The pattern numbers part after the design
+repair's incremental route, and the orientations part at
+``optimize_mirroring``. Run alone in a new session, three times on each of
+two inputs, ``optimize_mirroring`` repeated exactly, so its tie-break depends
+on the state that the earlier steps leave in the session. That state was not
+traced further.
+
+Spread of the figures
+---------------------
+
+The project's clean-checkout runs of the release flow are the release 1.1
+run (commit 1e3356b, runs/release_1_1.rst) and a ``make signoff`` of commit
+148f019 on another machine with the default thread counts and
+``SIGNOFF_JOBS=12``. Both read ``SIGNOFF PASS link_tx: 29 passed``, and the
+flow files of the two commits are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 run
+     - 148f019 run
+   * - placement setup, hold WNS
+     - +16.31, -7.43 ps
+     - the same
+   * - clock tree setup before, after repair
+     - -155.0, -5.5 ps
+     - the same
+   * - global route setup before, after repair
+     - -47.0, +5.1 ps
+     - -42.9, +4.2 ps
+   * - global route wire
+     - 576,350 um
+     - 576,273 um
+   * - setup at SS, every mode
+     - +12.9 ps
+     - +13.75 ps
+   * - hold at FF, FULL, HALF, SHIFT
+     - +4.58, +4.53, +9.19 ps
+     - +9.30 ps in every mode
+   * - IR drop, worst rail
+     - 2.12% at 170.82 mW
+     - 2.12% (14.85 mV) at 170.81 mW
+   * - cells
+     - 54,638
+     - 54,637
+   * - CK_TX insertion FULL, HALF at SS; skew
+     - 321.0, 318.5 ps; 58.9 ps
+     - 323.3, 318.8 ps; 59.6 ps
+   * - CK_FAB insertion at SS; skew
+     - 206.5 ps; 41.5 ps
+     - 197.0 ps; 28.9 ps
+   * - SLVT share
+     - 16.0%
+     - 16.0%
+   * - flow to GDS
+     - 11,746 s
+     - 15,884 s
+
+Setup at SS spreads by 0.9 ps and hold at FF by 4.7 ps. The hold margin of
+the release 1.1 run in FULL and HALF was the route's, not the design's. In
+the 148f019 run the FULL hold round found -3.8 ps after the route, added 28
+hold buffers and routed again, and ended at +9.30 ps.
+
+Not run
+-------
+
+A flow that repeats exactly needs the mirroring in a session of its own on
+the written database, or no mirroring (1.3% of wire length). Either changes
+the release flow, whose database the clock mux ECO starts from, so neither
+is applied. Timing after the detailed route was not compared between runs
+on one global-route input.

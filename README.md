@@ -184,9 +184,14 @@ thread counts (`FLOW_CORES`, default 8, and `ECO_CORES`, default 14) are
 inputs too, since a route differs between thread counts: a `make` call
 with another count redoes the flow from synthesis. Two clean builds of one
 commit at the same counts are identical up to the clock tree's last
-legalization. The mirroring step after it flips a few cells differently
-from run to run, so the later databases differ, by 0.4 to 0.9 ps at global
-route (run record "Clock mux ECO, first trial", section Repeatability).
+legalization. The `optimize_mirroring` step at the end of the clock-tree
+and global-route stages breaks ties differently from run to run, so it
+flips a few cells (CK_TX delay buffers, one register) differently, and
+every later database differs. Five global routes of one input gave the
+same timing, wire length and repairs, and route guides of equal MD5, but
+four different sets of orientations. The final figures of the two
+clean-checkout runs of the release flow differ by 0.9 ps in setup at SS
+and 4.7 ps in hold at FF (run record "Repeatability of the release flow").
 `build/` holds every generated file and is not committed.
 
 ## Known weaknesses
