@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# builds to GDS, runs the sign-off command and the own checks on the final database,
+# builds the release database and the clock mux ECO on it to GDS, runs the sign-off
+# command and the own checks on the ECO's final database,
 # keeps going after a failure, and ends on one summary line
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -27,11 +28,15 @@ step() {
 }
 
 step flow_gds make gds
-step signoff signoff run signoff/link_tx.toml -j "${SIGNOFF_JOBS:-8}"
-step clock_table make clocks-final
-step scan_shift python3 scripts/scan_shift.py build/flow/final/6_final.v --out build/checks/scan_final
-step slvt_share openroad -exit -no_splash -python scripts/slvt_share.py build/flow/final/6_final.odb
-step four_state make four-state
+step eco_gds make eco-gds
+step eco_synth make eco-synth
+step signoff signoff run signoff/link_tx_eco.toml -j "${SIGNOFF_JOBS:-8}"
+step clock_table make eco-clocks
+step enable_checks make eco-enable-checks
+step records make eco-records
+step scan_shift python3 scripts/scan_shift.py build/eco/final/6_final.v --out build/checks/scan_final
+step slvt_share openroad -exit -no_splash -python scripts/slvt_share.py build/eco/final/6_final.odb
+step four_state bash tests/four_state/run.sh build/eco/src/rtl/tx_clock_mux.sv
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

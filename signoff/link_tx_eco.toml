@@ -12,8 +12,19 @@ gds = "build/eco/final/6_final.gds"
 [frozen]
 start = "build/flow/final/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# cells that the layout stage removes and adds, with a reason
-except = []
+except = [
+  # the AO222 at the CK_TX root, replaced by the four cells below
+  "u_tx_clock_mux.u_mux",
+  # the NAND2 for each source and the NAND3 that joins them
+  "u_tx_clock_mux.u_full_nand",
+  "u_tx_clock_mux.u_half_nand",
+  "u_tx_clock_mux.u_scan_nand",
+  "u_tx_clock_mux.u_mux_nand",
+  # the two root buffers of clk_tx, unmoved and unsized, now driven by the NAND3
+  "clkbuf_0_clk_tx",
+  "delaybuf_11_CK_TXF",
+]
+reason = "the CK_TX mux ECO replaces the AO222 at the root of clk_tx by three NAND2 and a NAND3, so the AO222 is removed, the four cells are added at its site, and the two buffers that clk_tx drives see a new driver; no other cell moves or changes"
 
 # the ten nets whose pins change, and the neighbours that the router moves
 [[goal]]
