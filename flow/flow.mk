@@ -187,12 +187,13 @@ gds: $(FINAL_GDS)
 FINAL_CLOCK_REPORTS = full:slow full:fast half:slow half:fast
 
 .PHONY: clocks-final
+clocks-final: FLOW_SDC_DIR ?= constraints
 clocks-final: $(FINAL_ODB)
 	mkdir -p $(FINAL_DIR)/reports
 	for run in $(FINAL_CLOCK_REPORTS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=final_clocks_$${mode}_$$corner \
-	    REPORTS_DIR=$(CURDIR)/$(FINAL_DIR)/reports \
+	    REPORTS_DIR=$(CURDIR)/$(FINAL_DIR)/reports FLOW_SDC_DIR=$(abspath $(FLOW_SDC_DIR)) \
 	    FLOW_INPUT=$(CURDIR)/$< FLOW_MODE=$$mode FLOW_CORNER=$$corner || exit 1; \
 	done
 	cd $(FINAL_DIR)/reports && cat $(foreach run,$(FINAL_CLOCK_REPORTS),clocks_$(subst :,_,$(run)).txt) >clocks.txt

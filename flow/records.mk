@@ -1,6 +1,8 @@
 # records read from a routed database, the final one unless RECORD_INPUT names another
 RECORD_INPUT ?= $(FINAL_ODB)
 RECORD_DIR ?= $(FLOW_DIR)/records
+# constraints of the database's own sources, a patched copy for an ECO database
+RECORD_SDC_DIR ?= constraints
 # The records only read the database, so they keep to two threads beside a flow run.
 RECORD_CORES ?= 2
 RECORD_ORFS = $(ORFS) NUM_CORES=$(RECORD_CORES) \
@@ -19,7 +21,8 @@ rate-switch-sta: $(RECORD_INPUT)
 	for run in $(RATE_SWITCH_REPORTS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  $(RECORD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_rate_switch.tcl RUN_LOG_NAME_STEM=rate_switch_$${mode}_$$corner \
-	    FLOW_INPUT=$(abspath $(RECORD_INPUT)) FLOW_MODE=$$mode FLOW_CORNER=$$corner || exit 1; \
+	    FLOW_INPUT=$(abspath $(RECORD_INPUT)) FLOW_SDC_DIR=$(abspath $(RECORD_SDC_DIR)) \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner || exit 1; \
 	done
 	cd $(RECORD_DIR)/reports && cat $(foreach run,$(RATE_SWITCH_REPORTS),rate_switch_$(subst :,_,$(run)).txt) >rate_switch.txt
 
@@ -28,7 +31,8 @@ clock-table: $(RECORD_INPUT)
 	for run in $(FINAL_CLOCK_REPORTS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  $(RECORD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_$${mode}_$$corner \
-	    FLOW_INPUT=$(abspath $(RECORD_INPUT)) FLOW_MODE=$$mode FLOW_CORNER=$$corner || exit 1; \
+	    FLOW_INPUT=$(abspath $(RECORD_INPUT)) FLOW_SDC_DIR=$(abspath $(RECORD_SDC_DIR)) \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner || exit 1; \
 	done
 	cd $(RECORD_DIR)/reports && cat $(foreach run,$(FINAL_CLOCK_REPORTS),clocks_$(subst :,_,$(run)).txt) >clocks.txt
 

@@ -8,7 +8,10 @@ foreach file $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+
+# the mode's constraints, or those of a patched copy
+set sdc_dir [expr {[info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : "constraints"}]
+read_constraints [file join $sdc_dir $mode.sdc]
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -82,8 +85,36 @@ proc tree_root {iterm} {
   return [list "" $depth $gated]
 }
 
+# roots: the gates that drive the nets the trees hang on
+set domain_of_root {}
+foreach {net_name domain} {clk_tx CK_TX clk_fab CK_FAB} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    puts "\[ERROR\] no gate drives $net_name, the $domain root net"
+    exit 1
+  }
+  dict set domain_of_root [[[$net getFirstOutput] getInst] getName] $domain
+}
+
+# The worst arrival of a clock edge at a pin. An enable that the constraints let through
+# its clock gate arrives on the tree as data as well, and that arrival is passed over.
+proc clock_path {vertex min_max} {
+  set worst NULL
+  set iterator [$vertex path_iterator rise $min_max]
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    if {![regexp {\(clock} [$path tag]]} {
+      continue
+    }
+    if {$worst eq "NULL" || ($min_max eq "max" ? [$path arrival] > [$worst arrival] : [$path arrival] < [$worst arrival])} {
+      set worst $path
+    }
+  }
+  $iterator finish
+  return $worst
+}
+
 # sinks by domain
-set domain_of_root {u_tx_clock_mux.u_mux CK_TX u_fab_clock_root.u_mux CK_FAB}
 set sinks [all_registers -clock_pins]
 foreach sram $srams {
   foreach pin [get_pins -of_objects $sram] {
@@ -111,8 +142,8 @@ foreach pin $sinks {
     dict incr flat $domain
   }
   set vertex [lindex [$pin vertices] 0]
-  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  set late [clock_path $vertex max]
+  set early [clock_path $vertex min]
   if {$late eq "NULL" || $early eq "NULL" || ![regexp {clk_src (\S+)} [$late tag] -> source]} {
     # OpenSTA passes no edge through a clock gate whose SE is held at 1 (shift mode),
     # so those registers are listed as untimed rather than failed.
@@ -134,6 +165,12 @@ set failed 0
 if {![info exists latencies]} {
   puts "\[ERROR\] no clock sink reaches the CK_TX or CK_FAB root gate"
   exit 1
+}
+dict for {root domain} $domain_of_root {
+  if {![dict exists $latencies $domain]} {
+    puts "\[ERROR\] no clock sink reaches $root, the $domain root gate"
+    incr failed
+  }
 }
 dict for {domain count} $flat {
   puts "\[ERROR\] $count $domain sinks hang on the root net, so no clock tree was built"

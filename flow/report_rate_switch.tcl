@@ -61,15 +61,78 @@ if {$routed} {
 
 # The port budgets take their reference register from the clock arrivals, so the
 # constraints are read after the parasitics.
-read_constraints constraints/$mode.sdc
+set sdc_dir [expr {[info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : "constraints"}]
+read_constraints [file join $sdc_dir $mode.sdc]
 set_propagated_clock [all_clocks]
 
 set limit 470.0
-set mux u_tx_clock_mux.u_mux
-set enables [list $mux/A2 full_enable $mux/B2 half_enable]
 
 proc ps {time} {
   return [sta::time_sta_ui $time]
+}
+
+# CK_TX root: the gate that drives clk_tx, the net the tree hangs on
+set root_net [$block findNet clk_tx]
+if {$root_net eq "NULL" || [$root_net getFirstOutput] eq "NULL"} {
+  puts "\[ERROR\] no gate drives clk_tx"
+  exit 1
+}
+set root_iterm [$root_net getFirstOutput]
+set mux [[$root_iterm getInst] getName]
+set root [get_pins $mux/[[$root_iterm getMTerm] getName]]
+
+# input pins that a net reaches, through buffers
+proc reached_inputs {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend pins {*}[reached_inputs [[$inst getFirstOutput] getNet]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Enable pins: the input on each enable net of the gate that also takes that enable's
+# source clock (the AO222 itself, or a NAND2 ahead of the root).
+set enables {}
+set mux_cells [list [$root instance]]
+foreach {port enable} {ck_txf full_enable ck_txh half_enable} {
+  set clock_cells [lmap iterm [reached_inputs [[$block findBTerm $port] getNet]] {$iterm getInst}]
+  set enable_net [$block findNet $enable]
+  set found {}
+  if {$enable_net ne "NULL"} {
+    foreach iterm [reached_inputs $enable_net] {
+      if {[$iterm getInst] in $clock_cells} {
+        lappend found $iterm
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    puts "\[ERROR\] [llength $found] gate inputs on $enable beside $port, expected one"
+    exit 1
+  }
+  set iterm [lindex $found 0]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  lappend enables [get_full_name $pin] $enable
+  if {[lsearch -exact $mux_cells [$pin instance]] < 0} {
+    lappend mux_cells [$pin instance]
+  }
+}
+
+# enable pins in the tables, named apart from the root gate and the mux's module
+proc pin_label {name} {
+  foreach prefix [list $::mux/ [string range $::mux 0 [string last . $::mux]]] {
+    if {[string first $prefix $name] == 0} {
+      return [string range $name [string length $prefix] end]
+    }
+  }
+  return $name
 }
 
 # CK_TX sinks: the clock pins under the mux output, through the tree's buffers and
@@ -109,8 +172,26 @@ proc tree_sinks {root} {
 # edge that ends it and the late arrival of the edge that opens it, so besides the
 # derates the spread between early and late (pin capacitance ranges, conditional arcs)
 # counts against it; the nominal phase takes both edges late.
+# The worst arrival of a clock edge at a pin. An enable that the constraints let through
+# its gate arrives on the tree as data as well, and that arrival is passed over.
+proc clock_path {pin transition min_max} {
+  set worst NULL
+  set iterator [[lindex [$pin vertices] 0] path_iterator $transition $min_max]
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    if {![regexp {\(clock} [$path tag]]} {
+      continue
+    }
+    if {$worst eq "NULL" || ($min_max eq "max" ? [$path arrival] > [$worst arrival] : [$path arrival] < [$worst arrival])} {
+      set worst $path
+    }
+  }
+  $iterator finish
+  return $worst
+}
+
 proc arrival {pin transition min_max} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition $min_max]
+  set path [clock_path $pin $transition $min_max]
   if {$path eq "NULL" || ![regexp {(\S+) ([v^]) \(clock} [$path tag] -> clock edge]} {
     return ""
   }
@@ -129,15 +210,27 @@ proc phases {pin} {
   }
   lassign $arrivals rise_early rise_late fall_early fall_late
   # behind an inverting stage the rise comes from the source's falling edge
-  set shift [expr {$edge(rise) eq "v" ? $::period : 0.0}]
+  set inverted [expr {$edge(rise) eq "v"}]
+  set shift [expr {$inverted ? $::period : 0.0}]
   return [list [expr {$fall_early - $rise_late + $shift}] [expr {$rise_early + $::period - $fall_late - $shift}] \
-    [expr {$fall_late - $rise_late + $shift}] [expr {$rise_late + $::period - $fall_late - $shift}] $arrivals]
+    [expr {$fall_late - $rise_late + $shift}] [expr {$rise_late + $::period - $fall_late - $shift}] $arrivals \
+    $inverted]
 }
 
-set root [get_pins $mux/Y]
+# Change of the high, low and nominal high phase from one pin to the next. Across an
+# inverting stage (the NAND mux) the high phase follows from the low phase before it.
+proc phase_change {before after} {
+  lassign $before high low nominal_high nominal_low arrivals inverted
+  if {[lindex $after 5] != $inverted} {
+    lassign [list $low $high $nominal_low] high low nominal_high
+  }
+  return [list [expr {[lindex $after 0] - $high}] [expr {[lindex $after 1] - $low}] \
+    [expr {[lindex $after 2] - $nominal_high}]]
+}
+
 set clocks [get_property $root clocks]
 if {[llength $clocks] != 1} {
-  puts "\[ERROR\] [llength $clocks] clocks at $mux/Y in $mode"
+  puts "\[ERROR\] [llength $clocks] clocks at [get_full_name $root] in $mode"
   exit 1
 }
 set clock [lindex $clocks 0]
@@ -145,18 +238,20 @@ set clock_name [get_name $clock]
 set period [ps [$clock period]]
 lassign [tree_sinks $root] sinks tree_cells loads
 if {[llength $sinks] == 0} {
-  puts "\[ERROR\] no clock sink under $mux/Y"
+  puts "\[ERROR\] no clock sink under [get_full_name $root]"
   exit 1
 }
 
 set report [open [file join $::env(REPORTS_DIR) rate_switch_${mode}_$corner.txt] w]
-puts $report "$mode $corner: $clock_name at $mux/Y, period [format %.3f $period] ps,\
+puts $report "$mode $corner: $clock_name at [get_full_name $root], period [format %.3f $period] ps,\
   [llength $sinks] clock pins and $loads dummy loads under [llength $tree_cells] tree cells,\
   parasitics $parasitics"
 puts $report ""
 
-# enable checks against their own clock, then pulse widths, each with the constraints'
-# derates and again without them
+# Enable checks against their own clock, then pulse widths, each with the constraints'
+# derates and again without them. An enable gate has data checks from the constraints
+# or, on a NAND2, the clock gating check that OpenSTA infers. OpenSTA infers none on a
+# NAND2 whose clock arc the mode cuts, so there a missing check is shown as such.
 set figures {}
 foreach derate {sdc none} {
   if {$derate eq "none"} {
@@ -164,10 +259,11 @@ foreach derate {sdc none} {
   }
 
   foreach {pin enable} $enables {
+    set gate_output [get_pins -of_objects [[get_pins $pin] instance] -filter "direction == output"]
     foreach {check min_max} {setup max hold min} {
       set ends [find_timing_paths -to [get_pins $pin] -path_delay $min_max -group_path_count 1]
-      if {[llength $ends] == 0 || ![[lindex $ends 0] is_data_check]} {
-        if {$mode ne "shift"} {
+      if {[llength $ends] == 0 || !([[lindex $ends 0] is_data_check] || [[lindex $ends 0] is_gated_clock])} {
+        if {$mode ne "shift" && [llength [get_property $gate_output clocks]]} {
           puts "\[ERROR\] no $check check at $pin in $mode"
           exit 1
         }
@@ -216,12 +312,16 @@ foreach derate {sdc none} {
   }
 }
 
-puts $report [format "%-6s %-5s %-7s %-12s %-7s %9s %9s" mode corner derates pin check slack enable]
+set width 12
+foreach {pin enable} $enables {
+  set width [expr {max($width, [string length [pin_label $pin]])}]
+}
+puts $report [format "%-6s %-5s %-7s %-*s %-7s %9s %9s" mode corner derates $width pin check slack enable]
 foreach derate {sdc none} {
   foreach {pin enable} $enables {
     foreach check {setup hold} {
-      puts $report [format "%-6s %-5s %-7s %-12s %-7s %9s %9s" $mode $corner $derate \
-        [string range $pin [string length $mux/] end] $check [dict get $figures $derate check $pin $check] $enable]
+      puts $report [format "%-6s %-5s %-7s %-*s %-7s %9s %9s" $mode $corner $derate $width \
+        [pin_label $pin] $check [dict get $figures $derate check $pin $check] $enable]
     }
   }
 }
@@ -271,26 +371,32 @@ puts $report [expr {[string trim $tool] eq "" ? "(nothing reported)\n" : $tool}]
 
 # Where a phase without derates is short, the clock path to the mux output and to the
 # register pin with the shortest phase, with the change of either phase across each pin.
-set mux_path [sta::vertex_worst_arrival_path_rf [lindex [$root vertices] 0] rise max]
-set mux_input [lindex [$mux_path pins] 1]
+set mux_path [clock_path $root rise max]
+set mux_inputs {}
+foreach step [$mux_path pins] {
+  if {![$step is_top_level_port] && [$step is_load] && [lsearch -exact $mux_cells [$step instance]] >= 0} {
+    dict set mux_inputs [$step instance] $step
+  }
+}
 foreach name [dict keys $short] {
   set pin [get_pins $name]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  set path [clock_path $pin rise max]
   puts $report "clock path to $name, no derates:"
   puts $report [format "%-64s %-22s %8s %8s %8s %8s %8s %8s %7s %7s %7s" pin cell rise_min rise_max \
     fall_min fall_max high low d_high d_low d_late]
   set previous ""
   foreach step [lreverse [$path pins]] {
-    lassign [phases $step] high low nominal_high nominal_low arrivals
+    set phase [phases $step]
+    lassign $phase high low nominal_high nominal_low arrivals
     set cell [expr {[$step is_top_level_port] ? "port" : [get_property [$step instance] ref_name]}]
     if {$previous eq ""} {
       set change {"" "" ""}
     } else {
-      set change [lmap now [list $high $low $nominal_high] before $previous {format %+.2f [expr {$now - $before}]}]
+      set change [lmap value [phase_change $previous $phase] {format %+.2f $value}]
     }
     puts $report [format "%-64s %-22s %8.2f %8.2f %8.2f %8.2f %8.2f %8.2f %7s %7s %7s" [get_full_name $step] $cell \
       {*}$arrivals $high $low {*}$change]
-    set previous [list $high $low $nominal_high]
+    set previous $phase
   }
   puts $report ""
 }
@@ -298,19 +404,17 @@ foreach name [dict keys $short] {
 # the same changes across every cell of the tree, by cell type
 if {[dict size $short]} {
   set by_master {}
-  foreach cell [concat [list [get_cells $mux]] $tree_cells] {
+  foreach cell [concat [dict keys $mux_inputs] $tree_cells] {
     set master [get_property $cell ref_name]
-    if {$cell eq [$mux_input instance]} {
-      set input $mux_input
+    if {[dict exists $mux_inputs $cell]} {
+      set input [dict get $mux_inputs $cell]
     } elseif {[string match ICG* $master]} {
       set input [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
     } else {
       set input [get_pins -of_objects $cell -filter "lib_pin_name == A"]
     }
     set output [get_pins -of_objects $cell -filter "direction == output"]
-    set before [phases $input]
-    set after [phases $output]
-    dict lappend by_master $master [lmap column {0 1 2} {expr {[lindex $after $column] - [lindex $before $column]}}]
+    dict lappend by_master $master [phase_change [phases $input] [phases $output]]
   }
   puts $report [format "%-24s %6s %10s %10s %10s %10s %10s" "cell type" count d_high_mean d_high_min d_low_mean \
     d_low_min d_late_mean]

@@ -138,14 +138,21 @@ for net in block.getNets():
 
 # scan chains: one domain each, CK_FAB chains first, about 400 flip-flops, all scan
 # flip-flops on a chain, none ending on a synchronizer's first stage
-roots = {"u_fab_clock_root.u_mux": "CK_FAB", "u_tx_clock_mux.u_mux": "CK_TX"}
-
-
 def driver(net):
     for iterm in net.getITerms() if net else []:
         if iterm.isOutputSignal():
             return iterm.getInst()
     return None
+
+
+# the gates that drive the nets the two trees hang on
+roots = {}
+for net_name, clock in (("clk_fab", "CK_FAB"), ("clk_tx", "CK_TX")):
+    root = driver(block.findNet(net_name))
+    if root is None:
+        failures.append(f"no gate drives {net_name}, the {clock} root net")
+    else:
+        roots[root.getName()] = clock
 
 
 def domain(inst):
