@@ -11,17 +11,18 @@ patches in ``eco/``, which ``make`` applies to a copy in ``build/eco/src``.
 Reason
 ------
 
-In FULL the CK_TX low phase at the register clock pins of release 1.1 is
-429.59 ps at SS and 445.69 ps at FF without derate, against the 470 ps that the
-specification allows (Clocks and reset, CK_TX). The run record "Rate switch",
-section Fixes studied, traces 13.5 ps of that loss at SS (6.3 ps at FF) to the
-AO222. The library's one unconditional fall arc of the AO222 is its slowest
-state, with the other clock inputs high. In the NAND form each disabled branch
-holds its NAND3 input still, and the same record models -0.7 ps of distortion
-at SS and -0.3 ps at FF for the mux. It predicts 466.6 ps (SS) and 468.3 ps
-(FF) at the mux output, and 447.3 and 453.8 ps at the register pins. The
-ports-to-mux path keeps about 4.7 ps (SS) and 2.6 ps (FF), so the change
-improves the figure and may still not meet 470 ps.
+In FULL the CK_TX low phase of release 1.1 is 452.42 ps at the mux output
+and 429.59 ps at the register clock pins at SS without derate, against the
+470 ps that the specification allows (Clocks and reset, CK_TX). The run
+record "Rate switch", section Fixes studied, traces 13.5 ps of that loss at
+SS (6.3 ps at FF) to the AO222, whose one unconditional fall arc is its
+slowest state, with the other clock inputs high. In the NAND form each
+disabled branch holds its NAND3 input still, and the NAND pair's own rise
+and fall difference can offset that of the two root buffers of ``ck_txf``
+(+4.7 ps at SS, +2.6 ps at FF). The tree below the mux keeps its own
+distortion, so the register pins stay short of 470 ps. The change is an
+improvement that may not meet the rule at the register pins, and the
+pending row stays open unless the measured figures meet it.
 
 Logic
 -----
@@ -53,11 +54,43 @@ Logic
 The function is unchanged: ``clk_tx`` is ``ck_txf & full_enable | ck_txh &
 half_enable | ck_scan & scan_mode``. The enable synchronizers, the select
 register and their resets are not touched. The AO222 (``u_mux``) is removed.
-Sizes and threshold flavours of the four cells are chosen on the release 1.1
-database from the library tables at the loads they see, for the smallest
-difference between the rise and fall paths from ``ck_txf`` and ``ck_txh`` to
-CK_TX at SS and FF. Every clock cell of the design is SLVT, and the new cells
-are expected to be too.
+The RTL names RVT cells, for which the kit has simulation models, and the
+layout stage takes the flavour from the library tables, as the flow's
+threshold swaps do.
+
+``make eco-cells`` chooses the cells on the release database, with extracted
+wires, at the loads and input slews they see there. It times every size and
+flavour of NAND2 and NAND3, with each source on each NAND3 pin, and ranks
+them by the difference between the high and low phase at the mux output at
+SS and FF. ``ck_txf`` takes the NAND3's A pin, whose arc is the fastest. The
+scan branch is not timed in FULL or HALF and takes the fastest flavour, so
+that the ``ck_scan`` path stays close to the AO222's and hold in SHIFT keeps
+its margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell in the layout
+     - Distortion at the mux output, SS and FF
+   * - ``u_full_nand``
+     - NAND2x1_ASAP7_75t_L
+     - FULL +0.01 and +0.39 ps (upstream +4.68 ps at SS)
+   * - ``u_half_nand``
+     - NAND2x1_ASAP7_75t_R
+     - HALF -2.40 and -1.53 ps
+   * - ``u_scan_nand``
+     - NAND2x1_ASAP7_75t_SL
+     - not timed
+   * - ``u_mux_nand``
+     - NAND3x1_ASAP7_75t_SL
+     - A ``ck_txf``, B ``ck_txh``, C ``ck_scan``
+
+The path from the ``ck_txf`` pin to the NAND2 adds +4.68 ps at SS, mostly in
+the two BUFx16f root buffers. Swapping either for another size or flavour
+lowers that by at most 2.3 ps and moves the arrival by up to 18.7 ps, and the
+NAND pair already brings the mux output to 470 ps, so no tree cell is
+changed.
 
 Glitch-free switching
 ---------------------
@@ -75,20 +108,24 @@ clocks and ``ck_scan`` are quiet, which the test procedure guarantees.
 Constraints
 -----------
 
-OpenSTA infers a clock gating check on a NAND2 that has a clock on one input
-and a data signal on the other: setup before the rising clock edge and hold
-after the falling edge, for an active-high clock. This is the check that the
-release's data checks stood in for on the AO222, at the same edges. The
-patched constraints therefore drop the data checks and their multicycle
-(setup 1, hold -1), which would move the inferred hold check a period late.
-Each enable then has exactly one setup check and one hold check, both against
-its own clock, shown by ``report_checks`` in every mode.
+Each enable must be set up before the rising edge of its own clock at its NAND2
+and held past the falling edge. The patched constraints keep the release's
+data checks for this, moved from the AO222 pins to the NAND2 pins (``A`` to
+``B``), with the same multicycle (setup 1, hold -1) that places setup on the
+next rising edge and hold on the launching falling edge. OpenSTA infers its
+own clock gating check on a NAND2 only while the enable's arc to the output
+is live. That arc is cut, so the inferred check does not appear, and
+``set_disable_inferred_clock_gating`` on the NAND cells keeps it away if the
+cut is ever lifted. With the arc live and the line removed, the inferred hold
+check lands a period late under the multicycle and fails by 859 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Arcs cut with ``set_disable_timing``
+   * - every mode
+     - ``u_full_nand`` and ``u_half_nand`` B to Y
    * - FULL
      - ``u_half_nand`` A to Y
    * - HALF
@@ -96,42 +133,48 @@ its own clock, shown by ``report_checks`` in every mode.
    * - SHIFT
      - ``u_full_nand`` and ``u_half_nand`` A to Y
 
-The enable arcs (B to Y) of ``u_full_nand`` and ``u_half_nand`` stay cut in
-every mode, so that an enable does not reach the registers as a second clock.
-``scan_mode`` is held by case analysis in every mode, so ``u_scan_nand``
-passes ``ck_scan`` in SHIFT and holds its output high otherwise.
+The enable arcs stay cut so that an enable does not reach the registers as a
+second clock. The data checks do not depend on those arcs, so both enables
+keep their checks in every mode, as they had on the AO222. ``scan_mode`` is
+held by case analysis in every mode, so ``u_scan_nand`` passes ``ck_scan`` in
+SHIFT and holds its output high otherwise, and no check lands on it or on the
+NAND3.
+
+``make enable-checks`` reports the checks at each enable pin in every mode at
+SS and FF and fails unless each enable has exactly one setup and one hold
+check, launched on the falling edge of its own clock. It finds the pins by
+query, so it serves the release database as well.
 
 Placement and routing
 ---------------------
 
-The ECO stage reads the release 1.1 final database and works in one
-OpenROAD session:
+The ECO stage (``make eco-layout``, ``flow/eco_clock_mux.tcl``) reads the
+release final database and works in one OpenROAD session:
 
-- Remove the AO222 and create the four cells, connected as above.
-- Remove the fill cells within a few sites of the AO222's location, place the
-  new cells there and legalize them with every other cell locked. No other
-  cell moves.
+- Remove the AO222 and the fill cells within 3 um and two rows of it, and
+  create the four cells, connected as above.
+- Legalize the new cells with every other cell locked, and stop if any other
+  cell has moved.
 - Destroy the wires of the nets whose pins changed: ``ck_txf``, ``ck_txh``,
   ``ck_scan``, ``scan_mode``, ``full_enable``, ``half_enable``, ``clk_tx`` and
   the three new nets.
-- Route those nets with an incremental global route and a detailed route. If
-  the detailed route stops with DRT-1231 on a net that was not touched, that
-  net's wires are destroyed too and the route is run again.
-- Fill the remaining gap, connect the supplies and write the database.
+- Route those nets with an incremental global route and a detailed route,
+  after filling the gap. If the detailed route stops with DRT-1231 on a net
+  that was not touched, that net's wires are destroyed too and the route is
+  run again, up to four times.
+- Connect the supplies, check antennas and write the database.
 
-Extraction per corner, the final database, the netlists and the GDS then
-follow as in the release flow. The number of nets rerouted and the stage's
-wall time are recorded, against 56.4 min for the release flow's ECO route.
+``make eco-gds`` then writes the final database, netlist and GDS as the
+release flow does. The route runs on 14 threads, a count that is part of the
+stage's stamp because the route repeats only at one count.
 
 Clock budgets
 -------------
 
-The NAND2 and NAND3 together add about 2 ps less delay than the AO222 in the
-study (insertion 267.9 to 325.1 ps at SS, against 269.9 to 327.1 ps). The tree
-below the mux is not changed, so skew stays within 0.1 ps of release 1.1 and
-insertion within the 350 ps limit. If the tables show that a change of a cell
-on the ports-to-mux path would reduce the distortion, it is made in the same
-stage, provided insertion and skew stay within their limits.
+The tree below the mux is not changed, so skew stays that of release 1.1.
+The NAND pair changes insertion by its own delay against the AO222's, which
+the clock table of the ECO database gives for each mode. Insertion must stay
+within 350 ps at SS.
 
 Sign-off
 --------
@@ -139,7 +182,9 @@ Sign-off
 The ECO has its own sign-off configuration with the same locked limits. Its
 ``[frozen]`` table starts at the release 1.1 final database and keeps ports,
 pins, pin order, outline, placement and the clock tree. Under ``except`` it
-lists the removed AO222, the four new cells and the fill cells taken out at
-the site, each with its reason. ``files.synth`` is a synthesis of the patched
-RTL, so that equivalence covers the change. A goal bounds ``nets_rerouted`` by
-the ten nets above plus an allowance for neighbours that the router moves.
+lists the removed AO222, the four new cells and the two root buffers of
+``clk_tx`` that see the NAND3 as their new driver. Fill cells are not part of
+the placement check. ``files.synth`` is a synthesis of the patched RTL
+(``make eco-synth``), so that equivalence covers the change. A goal bounds
+``nets_rerouted`` at 250: the ten nets above, plus an allowance for the clock
+trunks and neighbours that the router takes up on a routed database.

@@ -394,7 +394,13 @@ the typical-only SRAM views, so they are estimates.
      - a script that reports the checks at each NAND2 B pin in every mode at
        SS and FF on the ECO database, seen to fail on the plan's first
        constraints
-     - open
+     - closed. The patched constraints keep the data checks of release 1.1,
+       moved to the NAND2 pins, with the enable arcs cut, so the inferred
+       check never appears. ``make eco-enable-checks`` on the ECO database
+       finds one setup and one hold check per enable in every mode at SS and
+       FF (``full_enable`` setup +8.8 ps at SS), and failed on the netlist
+       with the data checks or a multicycle removed, or with the arcs live
+       and the inferred check left on (hold a period late)
    * - E-2
      - major
      - With only the clock arc of the unselected NAND2 cut, its enable
@@ -403,7 +409,9 @@ the typical-only SRAM views, so they are estimates.
        OpenSTA has no ``set_disable_clock_gating_check``.
      - The whole-cell disable of E-1.
      - the E-1 script, which also finds no check at any ``u_mux_nand`` pin
-     - open
+     - closed. No check lands on ``u_mux_nand`` or ``u_scan_nand`` in any
+       mode, and ``set_disable_inferred_clock_gating`` on the three cells
+       keeps it so if an arc is ever restored
    * - E-3
      - major
      - The predicted distortion assumes a sharp input edge. At 60 ps slew on
@@ -413,7 +421,11 @@ the typical-only SRAM views, so they are estimates.
        FF, state that slew, and keep ``ck_txf`` on the NAND3's A pin.
      - rise and fall CK_TX latency at the mux output and the register pins on
        the ECO database, and the clock pulse test
-     - open
+     - closed. ``make eco-cells`` times every candidate at the extracted
+       slews and loads of the release database, and ``ck_txf`` takes the
+       NAND3's A pin. The routed result is 0.55 ps worse at SS than the
+       study's figure, and the mux output misses 470 ps at FF by 0.01 ps
+       (run record "Clock mux ECO")
    * - E-4
      - major
      - The plan's figures do not add up: 470.5 - 4.7 - 0.7 is 465.1 ps at the
@@ -423,7 +435,10 @@ the typical-only SRAM views, so they are estimates.
      - Reconcile the figures with the run that made them, state the
        acceptance figure and keep the miss in the pending list.
      - the ECO sign-off run and ``make rate-switch-sta`` on its database
-     - open
+     - closed. The ECO plan now gives the study's ranking and the run
+       record the routed figures: 470.03 and 469.99 ps at the mux output,
+       450.48 and 454.51 ps at the register pins. The miss stays in the
+       pending list
    * - E-5
      - major
      - In SHIFT, CK_SCAN clocks both trees. The NAND path from ``ck_scan`` to
@@ -435,7 +450,9 @@ the typical-only SRAM views, so they are estimates.
        inside the ECO stage and allow bounded delay cells under ``except``.
      - sign-off hold at FF in SHIFT, CK_SCAN latency at both trees before and
        after
-     - open
+     - closed. ``u_scan_nand`` is SLVT, and sign-off of the ECO database
+       passed setup and hold in every mode at SS and FF (slack, 66 of 66)
+       with no hold repair
    * - E-6
      - major
      - The ``[frozen]`` exceptions leave out the fill added after placement
@@ -444,7 +461,10 @@ the typical-only SRAM views, so they are estimates.
      - List the new fill, name any other changed cell and its nets, and give
        each clock-tree difference a reason.
      - the ECO sign-off run (``frozen``)
-     - open
+     - closed. Sign-off's placement check leaves fill out. With no
+       exceptions ``frozen`` failed on the removed AO222 and seven clock-tree
+       changes, the four cells and the two ``clk_tx`` root buffers with a
+       new driver. Listed with their reasons, it passed
    * - E-7
      - minor
      - Taking the wires off all of ``scan_mode`` and ``ck_scan`` reroutes
@@ -454,16 +474,18 @@ the typical-only SRAM views, so they are estimates.
      - Keep the other branches where the tools allow, and compare the latency
        at the inverter and at ``fab_clock_root`` before and after.
      - ``nets_rerouted`` and the latency comparison on the ECO database
-     - open. The trial on a detailed-route database took the wires off 10
-       nets
+     - open. The stage took the wires off 10 nets, and sign-off counted 192
+       rerouted, 120 of them clock nets across the die that the ECO did not
+       touch, for a reason not found
    * - E-8
      - minor
      - The four cells need about twice the AO222's 12 sites, and the plan
        gives no fallback if the fill around it is too small.
      - Check the free sites at the AO222 first and state the fallback.
      - the ECO placement log and ``check_placement``
-     - open. In the trial, 51 fill cells within 3 um and two rows held the
-       four cells
+     - closed. On the release 1.1 database, 51 fill cells within 3 um and
+       two rows of the AO222 held the four cells, with no other cell moved.
+       The stage stops if any other cell moves
    * - E-9
      - minor
      - The glitch argument leaves out a ``scan_mode`` change and a
@@ -494,4 +516,5 @@ the typical-only SRAM views, so they are estimates.
      - Restate insertion for each mode with the run that made it. The worst
        case, about 333.7 ps, is within the 350 ps limit.
      - ``make clocks-final`` and ``make clock-table`` on the ECO database
-     - open
+     - open. The NAND pair's insertion against the AO222's is in the run
+       record's clock table

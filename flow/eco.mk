@@ -112,7 +112,7 @@ $(ECO_FINAL_ODB): $(ECO_BUILD)/stamps/6_1_final
 $(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
 	$(ECO_ORFS) RESULTS_DIR=$(CURDIR)/$(ECO_FINAL_DIR) do-gds
 
-.PHONY: eco-layout eco-final eco-gds eco-cells eco-clocks eco-records eco-enable-checks
+.PHONY: eco-layout eco-final eco-gds eco-cells eco-clocks eco-records eco-enable-checks eco-views
 eco-layout: $(ECO_ODB)
 eco-final: $(ECO_FINAL_ODB)
 eco-gds: $(ECO_FINAL_GDS)
@@ -144,3 +144,8 @@ eco-records: $(ECO_FINAL_ODB) $(ECO_SOURCE)/applied
 eco-enable-checks: $(ECO_FINAL_ODB) $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory enable-checks ENABLE_CHECKS_INPUT=$(ECO_FINAL_ODB) \
 	  ENABLE_CHECKS_SDC_DIR=$(ECO_SOURCE)/constraints
+
+# hand-off views of the ECO database and their checks
+eco-views: $(ECO_FINAL_GDS) $(ECO_SOURCE)/applied
+	$(MAKE) --no-print-directory views views-check VIEWS_SOURCE=$(ECO_FINAL_ODB) VIEWS_GDS=$(ECO_FINAL_GDS) \
+	  VIEWS_DIR=$(ECO_BUILD)/views VIEWS_SDC_DIR=$(ECO_SOURCE)/constraints

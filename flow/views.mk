@@ -5,6 +5,8 @@ VIEWS_DIR ?= build/views
 VIEWS_SOURCE ?= $(FINAL_ODB)
 VIEWS_GDS ?= $(FINAL_GDS)
 VIEWS_CORES ?= 2
+# the mode files of the database's own sources, a patched copy for an ECO database
+VIEWS_SDC_DIR ?= constraints
 VIEW_MODES = full half shift
 VIEW_CORNERS = SS TT FF
 
@@ -41,8 +43,8 @@ $(VIEWS_NETLIST) $(VIEWS_DIR)/link_tx_pg.v $(VIEWS_SPEF) &: $(VIEWS_SOURCE) flow
 
 # constraints of each mode as read on the final database, written out whole
 $(VIEWS_DIR)/link_tx_%.sdc: $(VIEWS_SOURCE) $(VIEWS_SPEF) flow/views_sdc.tcl flow/views_load.tcl flow/load.tcl \
-		constraints/%.sdc $(FLOW_SDC)
-	$(call views_run,flow/views_sdc.tcl,views_sdc_$*,VIEWS_MODE=$*)
+		$(VIEWS_SDC_DIR)/%.sdc $(FLOW_SDC)
+	$(call views_run,flow/views_sdc.tcl,views_sdc_$*,VIEWS_MODE=$* FLOW_SDC_DIR=$(abspath $(VIEWS_SDC_DIR)))
 
 # Each mode's constraints are read afresh with the netlist and each corner's parasitics,
 # and each timing model is made in a session of one mode and one corner.

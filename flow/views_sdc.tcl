@@ -12,7 +12,8 @@ foreach file [view_libraries SS] {
 read_db $::env(FLOW_INPUT)
 read_cleanly [list read_spef $::env(VIEWS_DIR)/link_tx_SS.spef]
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+set sdc_dir [expr {[info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : "constraints"}]
+read_constraints $sdc_dir/$mode.sdc
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
