@@ -452,7 +452,8 @@ the typical-only SRAM views, so they are estimates.
        after
      - closed. ``u_scan_nand`` is SLVT, and sign-off of the ECO database
        passed setup and hold in every mode at SS and FF (slack, 66 of 66)
-       with no hold repair
+       with no hold repair. Hold at FF is +0.80 ps in SHIFT, on a path into a
+       replay SRAM, not on a CK_SCAN crossing
    * - E-6
      - major
      - The ``[frozen]`` exceptions leave out the fill added after placement
@@ -516,5 +517,7 @@ the typical-only SRAM views, so they are estimates.
      - Restate insertion for each mode with the run that made it. The worst
        case, about 333.7 ps, is within the 350 ps limit.
      - ``make clocks-final`` and ``make clock-table`` on the ECO database
-     - open. The NAND pair's insertion against the AO222's is in the run
-       record's clock table
+     - closed. On the ECO database the worst CK_TX insertion at SS is
+       333.6 ps in FULL and 339.7 ps in HALF (321.4 and 318.5 ps with the
+       AO222 on the same build), within 350 ps, and skew is unchanged at
+       58.8 ps (``make clock-table``, run record "Clock mux ECO")

@@ -5,7 +5,7 @@
  
    // each mux enable may change only while its own clock is low, which is what the
 -  // multicycle paths on the enables at the AO222 inputs assume
-+  // clock gating checks on the enables at the NAND2 inputs assume
++  // multicycle paths on the enables at the NAND2 inputs assume
    logic full_enable_probe;
    logic half_enable_probe;
  

@@ -1,174 +1,274 @@
-Clock mux ECO, first trial
-==========================
+Clock mux ECO
+=============
 
-The ECO of the document "Clock mux ECO" replaces
-the AO222 at the CK_TX root by three NAND2 cells and a NAND3. Its layout
-stage, flow/eco_clock_mux.tcl, was tried once on a copy of the detailed-route
-database (5_2_detail_route.odb) of a clean build of commit 148f019 on this
-machine, since the build had not yet reached its final database. The stage
-is not yet in the Makefile, and no sign-off ran on its output.
+The ECO of the document "Clock mux ECO" replaces the AO222 at the CK_TX root
+by three NAND2 cells and a NAND3, on the final database of release 1.1. This
+record is its first run on that database. The release database was built
+from a fresh clone of commit 1e3356b on an empty build folder (``make gds``,
+1 h 57 min on this machine). The ECO stages then ran from the working tree of
+the ECO commits, on a copy of that build, whose stage stamps matched the
+release's, so nothing of the release was built again. A ``make signoff``
+from a fresh clone, which builds both in one run, has not been run.
 
-Trial
------
+Mux cells
+---------
 
-The stage read the database, removed the AO222 and the fill cells within
-3 um and two rows of it, created the four cells (NAND2x2 and NAND3x1, both
-SLVT, a choice still to be taken from the library tables), and legalized them
-with every other cell locked. No other cell moved. The wires of the ten nets
-on the new cells were taken off, and the incremental global route and the
-detailed route ran on 4 threads beside the build's own ECO rounds.
+``make eco-cells`` on the release database (extracted, no derates) ranked
+the NAND pairs by the FULL and HALF distortion at the mux output. Its first
+entry is the one of the earlier study on another build:
+
+::
+
+   full_nand2           nand3                pin   slow   fast  half_nand2           pin   slow   fast
+   NAND2x1_ASAP7_75t_L  NAND3x1_ASAP7_75t_SL A    +0.01  +0.39  NAND2x1_ASAP7_75t_R  B    -2.40  -1.53
+
+The path from the ``ck_txf`` pin to the NAND2 adds +4.68 ps at SS and
++2.59 ps at FF, mostly in the two BUFx16f root buffers. The best swap of
+``clkbuf_0_ck_txf`` (BUFx3_ASAP7_75t_SL) would take 1.21 ps at SS and
+0.61 ps at FF off it. It was not made, because the study predicted the mux
+output at 470 ps without it.
+
+Layout stage
+------------
+
+``make eco-layout`` ran on 14 threads, beside the clock and rate-switch
+reports of the release database (2 to 8 threads).
 
 ::
 
    AO222 AO222x2_ASAP7_75t_SL at 121.446 78.570 um
    fill cells removed: 51
-   new cell u_tx_clock_mux.u_full_nand NAND2x2_ASAP7_75t_SL at 122.958 78.840 um
+   new cell u_tx_clock_mux.u_full_nand NAND2x1_ASAP7_75t_L at 122.958 78.840 um
    new cell u_tx_clock_mux.u_mux_nand NAND3x1_ASAP7_75t_SL at 121.446 78.570 um
-   new cell u_tx_clock_mux.u_scan_nand NAND2x2_ASAP7_75t_SL at 123.660 78.570 um
-   new cell u_tx_clock_mux.u_half_nand NAND2x2_ASAP7_75t_SL at 123.012 78.300 um
-   [INFO DPL-0001] Placed 54 filler instances.
-   [INFO DRT-0199]   Number of violations = 281.
-   [INFO DRT-0267] cpu time = 01:19:33, elapsed time = 00:25:32, memory = 22927.45 (MB), peak = 24112.31 (MB)
-   [ERROR DRT-1231] Pin u_flit_packer.align_word\[271\]$_SDFF_PN0_/SI does not have access point
+   new cell u_tx_clock_mux.u_scan_nand NAND2x1_ASAP7_75t_SL at 123.390 78.840 um
+   new cell u_tx_clock_mux.u_half_nand NAND2x1_ASAP7_75t_R at 123.012 78.300 um
+   nets routed again: 10
+   [INFO DPL-0001] Placed 55 filler instances.
+   [INFO DRT-0199]   Number of violations = 251.
+   [INFO DRT-0199]   Number of violations = 234.
+   [INFO DRT-0199]   Number of violations = 234.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 06:20:28, elapsed time = 00:31:44, memory = 24199.36 (MB), peak = 27785.89 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   ECO wall time: 2099 s
 
-.. list-table::
-   :header-rows: 1
+No other cell moved, and the route met no DRT-1231. The stage took 35.0 min,
+32 min of it in the router, against 56.4 min for the release flow's ECO
+route. The router's first two iterations visit the whole die (12.8 and
+14.3 min) however few nets lack wires. The first iteration reported 251
+violations, 229 of them metal spacing on M1 and M2, which the DRC report of
+the stage does not locate, since it is written only at the end.
 
-   * - Figure
-     - Trial
-   * - cells removed, added, moved
-     - AO222 and 51 fill cells, 4 gates and 54 fill cells, none
-   * - nets whose wires were taken off
-     - 10
-   * - first iteration of the detailed route
-     - 25.5 min on 4 threads, 281 violations
-   * - second iteration
-     - stopped at 70% on DRT-1231, 233 violations
+Sign-off's ``frozen`` check counts 192 nets rerouted. A comparison of the
+routing in the start and final DEF that it wrote found 3 new nets and 190
+changed: 7 of them the ECO's own, 120 other clock nets (clock-gate outputs
+and trunks of CK_TX, CK_FAB and the gated leaf clocks, across the die) and
+63 signal nets, also spread over the die. One of those touches a cell that a
+threshold swap of the release's ECO rounds changed, so the swaps do not
+explain them. Why the router takes up nets that the ECO did not touch was not
+found. The goal allows 250.
 
-The router's first iterations visit the whole die even when ten nets lack
-wires, as the earlier trial of a locked ECO round found (run record "ECO
-route of the changed nets only"). It stopped on the same scan input that
-stopped that trial, on a net that the ECO did not touch. The cause of the
-281 violations after the first iteration, with ten nets to route, was not
-read from the DRC report.
-
-The error reaches the script as its code alone, without the pin. The stage
-now reads the pin from its own log, takes that net's wires off and routes
-again, up to four times. That path has not run yet.
-
-What did not run
-----------------
-
-- The choice of the NAND cells from the library tables, and the reading of
-  the distortion on the ports-to-mux path.
-- The stage on the release 1.1 final database, the final database, GDS and
-  views of the ECO, its sign-off configuration and ``[frozen]`` table.
-- The patched RTL and constraints in ``eco/``, the enable checks by
-  ``report_checks`` and the CK_TX phases on the ECO's database.
-
-Repeatability
+Enable checks
 -------------
 
-Two clean builds of commit 148f019 ran side by side on this machine from
-fresh clones, each with the default thread counts. Their files were compared
-by MD5 after each stage.
+``make eco-enable-checks`` found exactly one setup and one hold check for
+each enable in every mode at SS and FF, setup on the next rising edge and
+hold on the launching falling edge, both against the enable's own clock.
+The figures are equal in the three modes. The release column is the AO222's
+data checks on the release database (``make rate-switch-sta``).
 
-.. list-table::
+.. list-table:: Enable checks, worst of rise and fall (slack, ps)
    :header-rows: 1
 
-   * - Stage output
-     - Same in both builds
-   * - 1_2_yosys.v, 2_1_floorplan to 2_5_pdn, 3_1_global_place,
-       3_2_scan_stitch, 3_3_repair
-     - yes
-   * - 4_1_cts_tree.odb (the tree, before its timing repair)
-     - yes
-   * - 4_1_cts.odb (after repair_design, setup and hold repair,
-       legalization and mirroring)
-     - no
-   * - 5_1_global_route.odb
-     - no
+   * - Check
+     - Release (AO222)
+     - ECO (NAND2)
+   * - ``full_enable`` setup, SS
+     - 14.2
+     - 8.8
+   * - ``full_enable`` hold, SS
+     - 340.3
+     - 342.7
+   * - ``full_enable`` setup, FF
+     - 204.6
+     - 201.9
+   * - ``full_enable`` hold, FF
+     - 185.9
+     - 186.8
+   * - ``half_enable`` setup, SS
+     - 474.5
+     - 469.2
+   * - ``half_enable`` hold, SS
+     - 325.3
+     - 327.5
+   * - ``half_enable`` setup, FF
+     - 659.0
+     - 655.9
+   * - ``half_enable`` hold, FF
+     - 176.2
+     - 177.2
 
-The two clock-tree logs (1,991 lines each) differ in one line, the result
-of ``optimize_mirroring``, the stage's last step:
+CK_TX phases
+------------
 
-::
+``make eco-records`` (``rate-switch-sta`` on the ECO database) gives the
+shortest CK_TX phases in FULL, without derate, with the late arrivals of
+both edges, as in the release record "Rate switch".
 
-   build 1  [INFO DPL-0022] HPWL after           434543.7 u
-   build 2  [INFO DPL-0022] HPWL after           434543.0 u
-
-Every slack line before it is equal. A dump of both databases found six
-differences in about 54,000 instances, all orientations: five SLVT BUFx16f
-delay buffers of the CK_TX tree and one register
-(``u_fab_ingress.wr_data[369]``). Masters, locations and connections are
-equal.
-
-The stage was run again, twice, on the same input, in a scratch copy of the
-flow at 8 threads. Both runs also stopped once before the mirroring step.
-
-.. list-table::
+.. list-table:: Shortest CK_TX phase in FULL (ps), late arrivals, no derate
    :header-rows: 1
 
-   * - Run
-     - Output MD5
-     - Cells mirrored
-     - HPWL after, um
-   * - build 1
-     - 3e900de2
-     - 21,154
-     - 434,543.7
-   * - build 2
-     - 7b4670ec
-     - 21,154
-     - 434,543.0
-   * - stage, run a
-     - 3e900de2
-     - 21,154
-     - 434,543.7
-   * - stage, run b
-     - 2b616bc0
-     - 21,155
-     - 434,543.8
-   * - stage up to the mirroring, runs a and b
-     - 7839e4e4 in both
-     -
-     -
+   * - Point
+     - Release, SS
+     - ECO, SS
+     - Release, FF
+     - ECO, FF
+   * - mux output, high
+     - 488.79
+     - 471.15
+     - 479.49
+     - 471.19
+   * - mux output, low
+     - 452.39
+     - 470.03
+     - 461.69
+     - 469.99
+   * - register clock pins, low
+     - 429.67
+     - 450.48
+     - 445.26
+     - 454.51
+   * - register clock pins, low, early and late with the constraints' derate
+     - 372.29
+     - 387.06
+     - 405.03
+     - 411.12
 
-The repairs and the legalization repeat. Only the mirroring, run in the
-stage's own session, varies. ``optimize_mirroring`` alone, on the
-legalized database read afresh, gave one result in 24 runs (5 each at 8
-and 1 threads, with and without address randomization, and 4 after reading
-other databases first). The cause is inferred from the tool's public source
-and not shown. The candidate nets come from a hash map keyed by address and
-are sorted by an unstable sort, and a flip that leaves the wire length
-unchanged is kept. Where candidates tie, the outcome depends on the heap
-layout that the steps before it leave.
+The mux output meets 470 ps at SS and misses it by 0.01 ps at FF. The
+register pins gain 20.8 ps at SS and 9.3 ps at FF and stay 19.5 and 15.5 ps
+short, the tree's own distortion, with the leaf buffers the largest part
+(release record "Rate switch"). The rule is therefore not met at the mux
+output at FF, and the pending row carries these figures. The study's
+prediction for the mux output, 470.58 ps at SS, was 0.55 ps better than the
+routed result, whose placed wires it did not have. In HALF every phase meets
+470 ps with over 390 ps to spare.
 
-.. list-table:: Figures of the two builds
+Clock tree
+----------
+
+``make clock-table`` on both databases (extracted, SS, latest sink):
+
+.. list-table:: Insertion at SS (ps)
+   :header-rows: 1
+
+   * - Domain
+     - Release database
+     - ECO database
+   * - CK_TX in FULL, earliest to latest sink
+     - 262.5 to 321.4
+     - 274.8 to 333.6
+   * - CK_TX in HALF
+     - 259.6 to 318.5
+     - 280.9 to 339.7
+   * - CK_FAB
+     - 168.6 to 197.0
+     - 168.7 to 197.0
+
+The NAND pair is 12.2 ps slower than the AO222 from ``ck_txf`` and 21.2 ps
+slower from ``ck_txh``, whose NAND2 is RVT and drives the NAND3's B pin.
+Skew is unchanged (58.9 and 58.8 ps), and the worst insertion, 339.7 ps in
+HALF, stays within the 350 ps limit. The later CK_TX takes the same time
+from the ``tx_data`` outputs, whose setup at SS falls from 20.3 to 4.5 ps in
+FULL (sign-off). Hold at FF falls from 1.6 to 0.8 ps on a path inside
+CK_TX, which the later root alone does not explain.
+
+Sign-off
+--------
+
+``signoff run signoff/link_tx_eco.toml -j 12 --record`` on the ECO's final
+database read (runs/clock_mux_eco_signoff.txt)::
+
+   PASS  frozen       7 of 7 items passed, 342 s
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS link_tx-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The run before it, with no ``[frozen]`` exceptions and a goal of 40 nets,
+read ``SIGNOFF FAIL`` on ``frozen`` (the AO222 removed, seven clock-tree
+changes), ``goals`` (192 nets rerouted) and ``record`` (no row yet), and
+passed every other check. For the release column below, ``signoff run
+signoff/link_tx.toml --only slack,electrical`` ran on the release database
+of the same build. Setup at SS is the ``full_enable`` data check in
+both, except the ``tx_data`` output budget in FULL on the ECO database
+(+4.5 ps, was +20.3 ps). Hold at FF is a path into a replay SRAM's write
+data in both. Its 0.8 ps loss was not traced.
+
+Before and after
+----------------
+
+.. list-table::
    :header-rows: 1
 
    * - Figure
-     - Build 1
-     - Build 2
-   * - placement setup, hold WNS
-     - +16.31, -7.43 ps
-     - the same
-   * - clock tree after repair: setup, hold WNS
-     - -5.5, -12.0 ps
-     - the same
-   * - global route wire
-     - 576,333 um
-     - 576,277 um
-   * - global route before repair: setup WNS, TNS
-     - -41.9, -757.0 ps
-     - -42.8, -830.4 ps
-   * - global route after repair: setup, hold WNS
-     - +3.7, +12.0 ps
-     - +4.1, +11.3 ps
+     - Release database (clean build of 1e3356b)
+     - ECO database
+   * - CK_TX FULL low phase, mux output, SS and FF
+     - 452.39, 461.69 ps
+     - 470.03, 469.99 ps
+   * - CK_TX FULL low phase, register pins, SS and FF
+     - 429.67, 445.26 ps
+     - 450.48, 454.51 ps
+   * - CK_TX insertion FULL, HALF at SS; skew
+     - 321.4, 318.5 ps; 58.9 ps
+     - 333.6, 339.7 ps; 58.8 ps
+   * - CK_FAB insertion at SS; skew
+     - 197.0 ps; 28.4 ps
+     - 197.0 ps; 28.3 ps
+   * - setup at SS, FULL, HALF, SHIFT
+     - +14.2, +14.2, +14.2 ps
+     - +4.5, +8.8, +8.8 ps
+   * - hold at FF, FULL, HALF, SHIFT
+     - +1.58, +1.52, +2.11 ps
+     - +0.83, +0.80, +0.80 ps
+   * - worst slew, SS and FF
+     - 300.1, 308.9 ps
+     - 299.8, 308.9 ps
+   * - cells added, removed, resized, moved
+     -
+     - 4 NAND cells and 55 fill; the AO222 and 51 fill; none; none
+   * - nets rerouted
+     -
+     - 10 by the stage, 192 by sign-off's count
+   * - wall time of the route
+     - 56.4 min, the release flow's ECO route (release 1.1 run)
+     - 35.0 min for the whole stage (31.7 min in the router)
 
-So six flipped cells make a 0.4 to 0.9 ps spread at global route, which
-then grows through the later stages. The global route stage also ends with
-``optimize_mirroring``, and whether it repeats on an equal input was not
-run. A fix that was not applied runs the mirroring in a session of its own
-on the written database, or leaves it out (1.3% of wire length). Either
-changes the release flow, so it waits for the next release of the flow.
+What failed or went unchecked
+-----------------------------
+
+- The CK_TX low phase at the mux output misses 470 ps at FF by 0.01 ps, and
+  the register pins miss it by 19.5 ps (SS) and 15.5 ps (FF).
+- The cause of the 123 clock nets rerouted was not found. The check of the
+  router's rules on the release database (``drt::check_drc``) was started
+  and stopped after 20 minutes in pin access, with no result.
+- The swap of ``clkbuf_0_ck_txf`` that the cell study ranks first was not
+  tried.
+- No clean-checkout ``make signoff`` of the ECO commits ran, so release 1.2
+  is not tagged.
+
+First trial
+-----------
+
+The layout stage was first tried on a copy of the detailed-route database
+of a clean build of commit 148f019, with NAND2x2 SLVT cells, on 4 threads
+beside that build's own ECO rounds. It placed the four gates with no other
+cell moved, took the wires off the same ten nets, and ran the first router
+iteration in 25.5 min (281 violations). The second iteration stopped at 70%
+on DRT-1231 at the scan input of ``u_flit_packer.align_word[271]``, a net
+the ECO did not touch. The stage now reads the failing pin from its log and
+routes again, but that path did not run in the run above, which met no
+DRT-1231.
+
+Two builds of one commit do not give the same database (run record
+"Repeatability of the release flow").

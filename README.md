@@ -99,6 +99,35 @@ each (121.8 mW for the 16 macros in the release 1.1 run), more than the
 52 mW that the requirements give the macros. The design is flat, so flat
 timing across a hierarchy does not apply.
 
+## Release 1.2, in progress
+
+Release 1.2 replaces the AO222 at the CK_TX root by a NAND2 for each clock
+source into a NAND3, as an ECO on the release 1.1 database (document
+"Clock mux ECO"). The RTL, constraints and test changes are patches in
+`eco/`, which `make` applies to a copy in build/eco/src. The release 1.1
+RTL, constraints and flow scripts are unchanged, so `make gds` still builds
+the release 1.1 database, and the ECO stages start from it. The ECO has its
+own sign-off configuration, signoff/link_tx_eco.toml, with the same locked
+limits, a `[frozen]` table whose start is the release 1.1 database, the
+synthesis of the patched RTL for equivalence, and a bound on the nets
+rerouted.
+
+The ECO's first run (runs/clock_mux_eco.rst) started from a release 1.1
+database built from a fresh clone of 1e3356b on an empty build folder. Its
+layout stage placed the four cells with no other cell moved, rerouted the
+ten nets of the change in 35.0 min, and sign-off counted 192 nets rerouted.
+Its sign-off run read `SIGNOFF PASS link_tx-eco: 29 passed`, with
+`frozen` passing (runs/clock_mux_eco_signoff.txt), setup +4.5 ps at SS and
+hold +0.80 ps at FF. The CK_TX low phase in FULL at the mux output is now 470.03 ps at SS and 469.99 ps at FF (452.42 and 461.69 ps
+in release 1.1), and 450.48 and 454.51 ps at the register clock pins
+(429.59 and 445.69 ps), so the pending row stays open. No `make signoff`
+from a fresh clone of the ECO commits has run yet, so release 1.2 is not
+tagged and release 1.1 is the signed-off release.
+
+To build release 1.1 alone, run `make gds` and then
+`signoff run signoff/link_tx.toml`, or check out commit 1e3356b (tag `release-1.1`) and run `make signoff`
+there.
+
 ## Release 1.1
 
 Release 1.1 is commit 1e3356b, with the RTL frozen at f34d972. Its
@@ -173,7 +202,10 @@ and the `signoff` command, which is the project's sign-off. Only
 | `make clocks-final` | the insertion and skew table from the final database with extracted wires |
 | `make views views-check` | the hand-off views from the final database into build/views (GDS, database, netlists with and without supplies, SPEF for SS, TT and FF, self-contained SDC for each mode, a Liberty timing model for each mode and corner, one session each, and the LEF abstract with the free M7 tracks open), then their checks: the models against flat timing of the netlist and SPEF, the abstract's pins and free tracks, and both netlists, read back against the LEF masters, against the database's instances, connections and supply pins |
 | `make rate-switch-sta clock-table output-wires` | the enable checks and CK_TX pulse widths at SS and FF in each mode, the clock table, and each output's distance to its driver and register, from a routed database (`RECORD_INPUT`), for runs/rate_switch.rst, runs/clock_table.rst and runs/output_registers.rst |
-| `make signoff` | GDS, then `signoff run signoff/link_tx.toml` and the own checks on the final database, with one summary line |
+| `make eco-cells eco-layout eco-gds` | the clock mux ECO on the release database: the study of the NAND cells' sizes and flavours, the layout stage (the four cells placed with every other cell locked, and only their nets routed again), then the ECO's final database, netlist and GDS in build/eco/final |
+| `make eco-src eco-synth eco-bench` | the patched copy of the sources, its synthesis for equivalence, and the bench on the patched RTL through the ECO's sign-off configuration |
+| `make eco-clocks eco-records eco-enable-checks eco-views` | on the ECO database: the clock table, the rate-switch and clock records, the enable checks in each mode at SS and FF, and the hand-off views with their checks, in build/eco |
+| `make signoff` | the release 1.1 database to GDS, the ECO on it, then `signoff run signoff/link_tx_eco.toml` and the own checks on the ECO's final database, with one summary line |
 | `make routed-picture` | the routed picture above, from the final GDS |
 | `make scan-shift four-state slvt-share` | own checks: a shift through every scan chain of the placed netlist, a four-state simulation of each reset, the SLVT share |
 | `make picture` | the placement picture above, from the placed database |
@@ -198,13 +230,17 @@ and 4.7 ps in hold at FF (run record "Repeatability of the release flow").
 
 Found by the project's own runs, probes and review, and not yet mended:
 
-- The CK_TX low phase at the register clock pins in FULL is under 470 ps on
-  the routed database, 429.59 ps at SS and 445.69 ps at FF without derate in
-  the release 1.1 run (signoff/pending, runs/rate_switch.rst). The AO222 mux
-  and the leaf buffers on long input wires give most of it. A study on the
-  clean-checkout run's database found that a NAND2 for each source into a
-  NAND3 would take 17.5 of the 40.8 ps at SS, and no studied change reaches
-  470 ps at both corners. The RTL is frozen, so the mux is unchanged.
+- The CK_TX low phase in FULL is under 470 ps on the routed database. In
+  release 1.1 it is 452.42 ps at the mux output and 429.59 ps at the
+  register clock pins at SS without derate (signoff/pending,
+  runs/rate_switch.rst). The clock mux ECO of release 1.2 brings the mux
+  output to 470.03 ps at SS and 469.99 ps at FF, and the register pins to
+  450.48 and 454.51 ps (runs/clock_mux_eco.rst). The rest is the tree's own
+  distortion, most of it in the leaf buffers. A swap of the `ck_txf` root
+  buffer that the ECO's cell study ranks first was not tried.
+- The ECO's detailed route on the routed release database changed 182 nets
+  besides the ten of the change, 120 of them clock nets across the die, for
+  a reason not found. The ECO's goal allows 250.
 - Any ECO round that changes a cell routes most nets again (56.4 min in the
   SHIFT round of the release 1.1 run). Its legalizer places every cell
   anew, so the global router destroys the wires of most nets. With the
