@@ -302,6 +302,14 @@ registers as a second clock. The multicycle is backed by the unit bench of the
 clock mux (``cdc_tx_clock_mux``) and by the clock pulse test, which saw no
 pulse under 470 ps with the enables changing only while their clock is low.
 
+Release 1.2 replaces the AO222 by a NAND2 for each source into a NAND3, as an
+ECO on the release 1.1 database (document "Clock mux ECO"). The function and
+the enable synchronizers are unchanged. The data checks and their multicycle
+move to the B pins of the two NAND2 cells, the clock and enable arcs are cut
+at those cells in the same way, and the patched constraints keep OpenSTA's
+inferred gating check off them, so each enable still has exactly one setup and
+one hold check in every mode.
+
 CK_TXF and CK_TXH are logically exclusive behind the mux. They meet only at
 the enable synchronizers, and those paths are bounded by a maximum delay of
 941 ps that ignores clock latency, with hold not checked. Crossings between

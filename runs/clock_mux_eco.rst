@@ -204,6 +204,11 @@ both, except the ``tx_data`` output budget in FULL on the ECO database
 (+4.5 ps, was +20.3 ps). Hold at FF is a path into a replay SRAM's write
 data in both. Its 0.8 ps loss was not traced.
 
+The own scripts of ``make signoff`` passed on the ECO database: the scan
+shift through 18 chains of 384 to 434 flip-flops (7,609 in all), the SLVT
+share (16.1% of 54,537 cells), the four-state simulation of the patched RTL
+and the enable checks above.
+
 Before and after
 ----------------
 

@@ -310,3 +310,15 @@ that check.
        passed
      - 54,638 placed
      - 8,175 cells and 13,483 macros
+   * - clock mux ECO on a clean build of release 1.1 (clock_mux_eco,
+       clock_mux_eco_signoff.txt)
+     - release database 1e3356b, ECO 4496d88
+     - ECO layout stage, final database and GDS, whole sign-off run on the
+       ECO configuration and own scripts: ``SIGNOFF PASS``, 29 passed
+     - +4.5 / +8.8 (sign-off, extracted; SHIFT +8.8)
+     - 0
+     - +0.83 / +0.80 / +0.80 (FULL, HALF, SHIFT)
+     - 0
+     - 0 router violations; sign-off's routing, drc and lvs passed
+     - 54,537 placed
+     - 8,164 cells and 13,483 macros
