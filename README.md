@@ -221,9 +221,10 @@ and global-route stages breaks ties differently from run to run, so it
 flips a few cells (CK_TX delay buffers, one register) differently, and
 every later database differs. Five global routes of one input gave the
 same timing, wire length and repairs, and route guides of equal MD5, but
-four different sets of orientations. The final figures of the two
-clean-checkout runs of the release flow differ by 0.9 ps in setup at SS
-and 4.7 ps in hold at FF (run record "Repeatability of the release flow").
+four different sets of orientations. Over three clean builds of the
+release flow the final figures differ by 1.3 ps in setup at SS, 7.8 ps in
+hold at FF and 31 ps in the worst slew (run record "Repeatability of the
+release flow"), and every build met its limits.
 `build/` holds every generated file and is not committed.
 
 ## Known weaknesses
