@@ -224,7 +224,7 @@ same timing, wire length and repairs, and route guides of equal MD5, but
 four different sets of orientations. Over three clean builds of the
 release flow the final figures differ by 1.3 ps in setup at SS, 7.8 ps in
 hold at FF and 31 ps in the worst slew (run record "Repeatability of the
-release flow"), and every build met its limits.
+release flow"), and each met the timing and slew limits.
 `build/` holds every generated file and is not committed.
 
 ## Known weaknesses
