@@ -477,7 +477,10 @@ the typical-only SRAM views, so they are estimates.
      - ``nets_rerouted`` and the latency comparison on the ECO database
      - open. The stage took the wires off 10 nets, and sign-off counted 192
        rerouted, 120 of them clock nets across the die that the ECO did not
-       touch, for a reason not found
+       touch, for a reason not found. The enable synchronizer's clock moved by
+       0.4 ps at SS (``u_full_clock_inv`` output at 830.6 and 831.0 ps in the
+       setup check of ``full_enable``), and CK_FAB insertion stayed at
+       168.6 to 197.0 ps (168.7 to 197.0 ps)
    * - E-8
      - minor
      - The four cells need about twice the AO222's 12 sites, and the plan

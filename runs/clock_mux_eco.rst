@@ -209,6 +209,13 @@ shift through 18 chains of 384 to 434 flip-flops (7,609 in all), the SLVT
 share (16.1% of 54,537 cells), the four-state simulation of the patched RTL
 and the enable checks above.
 
+``make eco-views`` wrote the hand-off views from the ECO database, with the
+patched mode files, and ``views-check`` passed: every checked figure of the
+nine timing models lies within 0.92 ps of flat timing against the check's
+3 ps, the abstract's 1,179 pins lie on their plan edges with 1,270 free M7
+tracks unobstructed, and both netlists match the database (174,910
+instances with supply pins, 54,553 for timing).
+
 Before and after
 ----------------
 

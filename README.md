@@ -118,7 +118,8 @@ layout stage placed the four cells with no other cell moved, rerouted the
 ten nets of the change in 35.0 min, and sign-off counted 192 nets rerouted.
 Its sign-off run read `SIGNOFF PASS link_tx-eco: 29 passed`, with
 `frozen` passing (runs/clock_mux_eco_signoff.txt), setup +4.5 ps at SS and
-hold +0.80 ps at FF. The CK_TX low phase in FULL at the mux output is now 470.03 ps at SS and 469.99 ps at FF (452.42 and 461.69 ps
+hold +0.80 ps at FF, and `make eco-views` built the hand-off views from its
+database and passed their checks. The CK_TX low phase in FULL at the mux output is now 470.03 ps at SS and 469.99 ps at FF (452.42 and 461.69 ps
 in release 1.1), and 450.48 and 454.51 ps at the register clock pins
 (429.59 and 445.69 ps), so the pending row stays open. No `make signoff`
 from a fresh clone of the ECO commits has run yet, so release 1.2 is not
