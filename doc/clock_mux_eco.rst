@@ -90,7 +90,9 @@ The path from the ``ck_txf`` pin to the NAND2 adds +4.68 ps at SS, mostly in
 the two BUFx16f root buffers. Swapping either for another size or flavour
 lowers that by at most 2.3 ps and moves the arrival by up to 18.7 ps, and the
 NAND pair already brings the mux output to 470 ps, so no tree cell is
-changed.
+changed. The layout stage can resize one root buffer in place
+(``ECO_ROOT_SWAP``, empty by default), which keeps its location and routes
+its two nets again.
 
 Glitch-free switching
 ---------------------

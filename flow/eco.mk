@@ -79,7 +79,9 @@ ECO_FULL_NAND ?= NAND2x1_ASAP7_75t_L
 ECO_HALF_NAND ?= NAND2x1_ASAP7_75t_R
 ECO_SCAN_NAND ?= NAND2x1_ASAP7_75t_SL
 ECO_MUX_NAND ?= NAND3x1_ASAP7_75t_SL
-ECO_MASTERS = $(ECO_FULL_NAND) $(ECO_HALF_NAND) $(ECO_SCAN_NAND) $(ECO_MUX_NAND)
+# instance:master of a ck_txf root buffer to resize in place, or empty
+ECO_ROOT_SWAP ?=
+ECO_MASTERS = $(ECO_FULL_NAND) $(ECO_HALF_NAND) $(ECO_SCAN_NAND) $(ECO_MUX_NAND) $(ECO_ROOT_SWAP)
 ECO_ODB = $(ECO_BUILD)/eco_clock_mux.odb
 ECO_FINAL_DIR = $(ECO_BUILD)/final
 ECO_FINAL_ODB = $(ECO_FINAL_DIR)/6_final.odb
@@ -99,7 +101,7 @@ $(ECO_BUILD)/stamps/eco_clock_mux: $(FINAL_ODB) flow/eco_clock_mux.tcl flow/load
 $(ECO_ODB): $(ECO_BUILD)/stamps/eco_clock_mux
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_mux.tcl RUN_LOG_NAME_STEM=eco_clock_mux \
 	  ECO_FULL_NAND=$(ECO_FULL_NAND) ECO_HALF_NAND=$(ECO_HALF_NAND) ECO_SCAN_NAND=$(ECO_SCAN_NAND) \
-	  ECO_MUX_NAND=$(ECO_MUX_NAND) FLOW_INPUT=$(CURDIR)/$(FINAL_ODB) FLOW_OUTPUT=$(CURDIR)/$@
+	  ECO_MUX_NAND=$(ECO_MUX_NAND) ECO_ROOT_SWAP='$(ECO_ROOT_SWAP)' FLOW_INPUT=$(CURDIR)/$(FINAL_ODB) FLOW_OUTPUT=$(CURDIR)/$@
 
 # final database, netlist and GDS, as for the release
 $(ECO_BUILD)/stamps/6_1_final: $(ECO_ODB) flow/6_1_final.tcl flow/names.tcl flow/load.tcl flow/config.mk FORCE

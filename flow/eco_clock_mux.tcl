@@ -97,6 +97,23 @@ foreach {name master pins} $gates {
 }
 global_connect
 
+# A root buffer of ck_txf can take another size or flavour in place, for a smaller rise
+# and fall difference at the mux (make eco-cells ranks the swaps). It stays locked where
+# it stands, and its nets are routed again with those of the new cells.
+set resized {}
+if {[info exists ::env(ECO_ROOT_SWAP)] && $::env(ECO_ROOT_SWAP) ne ""} {
+  lassign [split $::env(ECO_ROOT_SWAP) :] name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    puts "\[ERROR\] no instance $name or master $master_name"
+    exit 1
+  }
+  puts "resized: $name [[$inst getMaster] getName] -> $master_name"
+  $inst swapMaster $master
+  lappend resized $inst
+}
+
 # Every other cell is locked while the new ones are legalized, since the legalizer
 # otherwise places each cell anew and the incremental global route then takes all their
 # nets as changed.
@@ -123,7 +140,11 @@ foreach inst [$block getInsts] {
       [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
     continue
   }
-  if {[dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  set master_name [[$inst getMaster] getName]
+  if {[lsearch -exact $resized $inst] >= 0} {
+    set master_name [lindex [dict get $placed $name] 0]
+  }
+  if {[dict get $placed $name] ne [list $master_name [$inst getLocation] [$inst getOrient]]} {
     puts "moved: $name"
     incr moved
   }
@@ -133,9 +154,9 @@ if {$moved} {
   exit 1
 }
 
-# wires of every net on a new cell
+# wires of every net on a new or resized cell
 set touched {}
-foreach inst $new_cells {
+foreach inst [concat $new_cells $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

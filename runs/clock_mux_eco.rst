@@ -264,10 +264,39 @@ What failed or went unchecked
 - The cause of the 123 clock nets rerouted was not found. The check of the
   router's rules on the release database (``drt::check_drc``) was started
   and stopped after 20 minutes in pin access, with no result.
-- The swap of ``clkbuf_0_ck_txf`` that the cell study ranks first was not
-  tried.
+- The swap of ``clkbuf_0_ck_txf`` was tried once and not adopted (section
+  Root buffer trial).
 - No clean-checkout ``make signoff`` of the ECO commits ran, so release 1.2
   is not tagged.
+
+Root buffer trial
+-----------------
+
+The layout stage takes an optional resize of a ``ck_txf`` root buffer
+(``ECO_ROOT_SWAP``, empty by default). It ran once, in a scratch copy of the
+same release database, with ``clkbuf_0_ck_txf`` as BUFx3_ASAP7_75t_SL, the
+swap that the cell study ranks first among those that make CK_TX earlier. It
+placed the same four cells, rerouted 12 nets (the ten and both nets of the
+buffer), met no DRT-1231 and took 2,166 s. ``make rate-switch-sta`` in FULL
+on its database gave, late arrivals without derate:
+
+.. list-table:: Shortest CK_TX phase in FULL with the root buffer resized (ps)
+   :header-rows: 1
+
+   * - Point
+     - SS
+     - FF
+   * - mux output, high and low
+     - 469.94, 471.24
+     - 470.56, 470.61
+   * - register clock pins, low
+     - 451.72
+     - 455.16
+
+The swap moved the mux output past 470 ps at FF but took the high phase at
+SS 0.06 ps under it, so neither database meets the rule at both corners. It
+was not adopted, and no sign-off ran on it. A size between the two, or the
+swap on the other root buffer, was not tried.
 
 First trial
 -----------

@@ -238,8 +238,8 @@ Found by the project's own runs, probes and review, and not yet mended:
   runs/rate_switch.rst). The clock mux ECO of release 1.2 brings the mux
   output to 470.03 ps at SS and 469.99 ps at FF, and the register pins to
   450.48 and 454.51 ps (runs/clock_mux_eco.rst). The rest is the tree's own
-  distortion, most of it in the leaf buffers. A swap of the `ck_txf` root
-  buffer that the ECO's cell study ranks first was not tried.
+  distortion, most of it in the leaf buffers. A resized `ck_txf` root
+  buffer, tried once, brought FF to 470.56 ps and took SS to 469.94 ps.
 - The ECO's detailed route on the routed release database changed 182 nets
   besides the ten of the change, 120 of them clock nets across the die, for
   a reason not found. The ECO's goal allows 250.
