@@ -68,6 +68,10 @@ threshold swap of the release's ECO rounds changed, so the swaps do not
 explain them. Why the router takes up nets that the ECO did not touch was not
 found. The goal allows 250.
 
+runs/clock_mux_eco.png (``make eco-picture``) draws M2 to M9 of the ECO's
+GDS over the mux site, 114 to 132 um by 72 to 86 um, with the four cells
+near its centre.
+
 Enable checks
 -------------
 

@@ -3,8 +3,9 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# usage: routed_picture.py GDS PNG
-# draws the routing layers of the final GDS, lower metals lighter
+# usage: routed_picture.py GDS PNG [X1 Y1 X2 Y2]
+# draws the routing layers of the final GDS, lower metals lighter, the whole die or
+# the window given in um
 
 source = sys.argv[1]
 picture = sys.argv[2]
@@ -40,6 +41,10 @@ for name, number, colour in layers:
     props.width = 1
     props.name = name
     view.insert_layer(view.end_layers(), props)
-view.zoom_fit()
+if len(sys.argv) == 7:
+    x1, y1, x2, y2 = (float(value) for value in sys.argv[3:7])
+    view.zoom_box(db.DBox(x1, y1, x2, y2))
+else:
+    view.zoom_fit()
 view.save_image(picture, 1600, 1100)
 print(f"wrote {picture}")
