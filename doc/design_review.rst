@@ -524,3 +524,20 @@ the typical-only SRAM views, so they are estimates.
        333.6 ps in FULL and 339.7 ps in HALF (321.4 and 318.5 ps with the
        AO222 on the same build), within 350 ps, and skew is unchanged at
        58.8 ps (``make clock-table``, run record "Clock mux ECO")
+   * - E-11
+     - minor
+     - Hold at FF fell from +1.58 to +0.83 ps (FULL) on the write data of a
+       replay SRAM after the ECO. The data path is unchanged, but the rise
+       slew at ``clk_tx`` grew from 26.8 to 49.1 ps (late), which slows the
+       capture branch below the root 0.7 to 1.3 ps more than the launch
+       branch. Part of that slew is the scan inputs' edge, which OpenSTA
+       passes through ``u_scan_nand`` although case analysis holds it.
+     - Cut the held arcs of ``u_scan_nand`` (both in FULL and HALF, the
+       ``scan_mode`` arc in SHIFT) in the ECO's mode files, with their
+       reason.
+     - hold at FF per mode and the enable checks on the ECO database
+     - open. In a what-if on the ECO database hold at FF rose to +1.33,
+       +1.30 and +1.06 ps, the enable checks were unchanged and the CK_TX
+       phases moved by less than 0.3 ps. Not in release 1.2's constraints
+       (run record "Clock mux ECO", section Hold at the replay SRAM write
+       data)

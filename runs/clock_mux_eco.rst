@@ -206,7 +206,8 @@ signoff/link_tx.toml --only slack,electrical`` ran on the release database
 of the same build. Setup at SS is the ``full_enable`` data check in
 both, except the ``tx_data`` output budget in FULL on the ECO database
 (+4.5 ps, was +20.3 ps). Hold at FF is a path into a replay SRAM's write
-data in both. Its 0.8 ps loss was not traced.
+data in both. The loss is traced in section Hold at the replay SRAM write
+data.
 
 The own scripts of ``make signoff`` passed on the ECO database: the scan
 shift through 18 chains of 384 to 434 flip-flops (7,609 in all), the SLVT
@@ -219,6 +220,61 @@ nine timing models lies within 0.92 ps of flat timing against the check's
 3 ps, the abstract's 1,179 pins lie on their plan edges with 1,270 free M7
 tracks unobstructed, and both netlists match the database (174,910
 instances with supply pins, 54,553 for timing).
+
+Hold at the replay SRAM write data
+----------------------------------
+
+The worst hold path at FF is the same in every mode on both databases, from
+``u_fec_encoder.out_word[106]`` to ``wd_in[106]`` of the bank 0, lane 0
+replay SRAM. Its launch and capture branches part at ``clk_tx``, the mux
+output. Timed again one mode a session at FF, on each database's final
+netlist with sign-off's FF parasitics, the path gave sign-off's slacks
+exactly. The data path is unchanged to 2 fs. The common part of the two
+branches moves by up to 25 ps, which clock reconvergence pessimism removal
+cancels, so only the branches below ``clk_tx`` count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Launch branch (early)
+     - Capture branch (late)
+     - Hold slack, release to ECO
+   * - FULL
+     - +1.65 ps
+     - +2.39 ps
+     - +1.58 to +0.83 ps
+   * - HALF
+     - +1.67 ps
+     - +2.39 ps
+     - +1.52 to +0.80 ps
+   * - SHIFT
+     - +1.09 ps
+     - +2.39 ps
+     - +2.11 to +0.80 ps
+
+The rise slew at ``clk_tx`` went from 22.1 ps early and 26.8 ps late (the
+AO222x2) to 30.2 and 49.1 ps (the NAND3x1), so ``delaybuf_11_CK_TXF`` on the
+capture side slowed by 1.9 ps and ``clkbuf_0_clk_tx`` on the launch side by
+0.8 to 1.3 ps. Two causes add up. The single-stage NAND3x1 drives two
+BUFx16f inputs with slower edges than the AO222's output stage. OpenSTA
+also carries the slews of ``ck_scan`` (about 100 ps) and ``scan_mode``
+(about 160 ps) through ``u_scan_nand`` and the NAND3 onto ``clk_tx``,
+although case analysis holds ``u_scan_nand`` at 1 in FULL and HALF and
+``scan_mode`` at 1 in SHIFT. The AO222 hardly passed on such input slews.
+The rerouted nets on the path changed its delay by 0.1 ps in hold's favour.
+
+A what-if in OpenSTA sessions on the ECO database, with a copy of the mode
+files, cut both arcs of
+``u_scan_nand`` in FULL and HALF and its ``scan_mode`` arc in SHIFT. Hold at FF
+rose to +1.33, +1.30 and +1.06 ps and setup at SS in FULL to +5.5 ps. The
+CK_TX phases at the mux output stayed the same to 0.01 ps, and those at the
+register pins moved by less than 0.3 ps, so the cut does not bear on the
+pending row. Every enable kept exactly one setup and one hold check. The
+NAND3 arcs from the held inputs still pass a slew, so ``clk_tx`` kept 42.5
+ps of late rise slew. The cut was not taken into the ECO's constraints,
+because the clean-checkout run of release 1.2 had started on them (review
+row E-11).
 
 Before and after
 ----------------
@@ -268,6 +324,9 @@ What failed or went unchecked
 - The cause of the 123 clock nets rerouted was not found. The check of the
   router's rules on the release database (``drt::check_drc``) was started
   and stopped after 20 minutes in pin access, with no result.
+- Hold at FF lost 0.7 to 1.3 ps below the CK_TX root. The cut of the held
+  scan arcs, which gives back 0.25 to 0.5 ps of it, is not in the ECO's
+  constraints (section Hold at the replay SRAM write data).
 - The swap of ``clkbuf_0_ck_txf`` was tried once and not adopted (section
   Root buffer trial).
 - No clean-checkout ``make signoff`` of the ECO commits ran, so release 1.2
