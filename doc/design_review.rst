@@ -8,7 +8,8 @@ revised plan, rows M-1 to M-4 from counterexamples of the protocol models
 (Plan, section Protocol models), rows V-1 to V-3 from the bench, its mutants
 and probes, row L-1 from the routed layout, and rows E-1 to E-10 from a
 review of the clock mux ECO plan (document "Clock mux ECO"), which worked
-cases on small OpenSTA netlists of the four NAND cells. Test names are runs of the testbench unless
+cases on small OpenSTA netlists of the four NAND cells, and row E-11 from
+the trace of a hold loss on the ECO database. Test names are runs of the testbench unless
 marked otherwise. A run marked as passing passes on the RTL at ``NUM_VC`` =
 4, 5 and 8 and in the sign-off bench of the release 1.1 run (commit
 1e3356b). Figures from the clock-tree trial rest on placement parasitics and
