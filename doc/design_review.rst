@@ -477,11 +477,18 @@ the typical-only SRAM views, so they are estimates.
        at the inverter and at ``fab_clock_root`` before and after.
      - ``nets_rerouted`` and the latency comparison on the ECO database
      - open. The stage took the wires off 10 nets, and sign-off counted 192
-       rerouted, 120 of them clock nets across the die that the ECO did not
-       touch, for a reason not found. The enable synchronizer's clock moved by
-       0.4 ps at SS (``u_full_clock_inv`` output at 830.6 and 831.0 ps in the
-       setup check of ``full_enable``), and CK_FAB insertion stayed at
-       168.6 to 197.0 ps (168.7 to 197.0 ps)
+       rerouted. The enable synchronizer's clock moved by 0.4 ps at SS
+       (``u_full_clock_inv`` output at 830.6 and 831.0 ps in the setup check
+       of ``full_enable``), and CK_FAB insertion stayed at 168.6 to 197.0 ps
+       (168.7 to 197.0 ps). The extra nets come from the clock NDR: a
+       detailed route of the unchanged release database found 231 spacing
+       violations on M1 and M2 in its first iteration, because the router
+       reads routed wires back without their taper and checks every wire of
+       an NDR net at double spacing. Its later iterations then rework those
+       nets and their neighbours. Taking the rule off the untouched NDR nets
+       for the route removed those violations in a run that was stopped
+       after 75% of the first iteration, so the fix is not in the stage
+       (run record "Clock mux ECO", section Nets rerouted)
    * - E-8
      - minor
      - The four cells need about twice the AO222's 12 sites, and the plan

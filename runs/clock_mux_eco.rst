@@ -63,14 +63,44 @@ Sign-off's ``frozen`` check counts 192 nets rerouted. A comparison of the
 routing in the start and final DEF that it wrote found 3 new nets and 190
 changed: 7 of them the ECO's own, 120 other clock nets (clock-gate outputs
 and trunks of CK_TX, CK_FAB and the gated leaf clocks, across the die) and
-63 signal nets, also spread over the die. One of those touches a cell that a
-threshold swap of the release's ECO rounds changed, so the swaps do not
-explain them. Why the router takes up nets that the ECO did not touch was not
-found. The goal allows 250.
+63 signal nets, also spread over the die. The goal allows 250. Section Nets
+rerouted gives the cause.
 
 runs/clock_mux_eco.png (``make eco-picture``) draws M2 to M9 of the ECO's
 GDS over the mux site, 114 to 132 um by 72 to 86 um, with the four cells
 near its centre.
+
+Nets rerouted
+-------------
+
+A net-by-net comparison of the start and final DEF found the same 192 nets
+as sign-off: the ECO's 10, 115 other clock nets that carry the clock NDR, 3
+leaf clock nets and 64 signal nets. Every NDR net of the design changed, and
+no other clock net but those 3 leaf clocks. The changes are small patches
+at pin access, often a shift of one 36 nm track, and 11 nets differ only in
+their taper flags. Every one of the 67 other nets has a changed shape within
+7.2 um of a changed shape of an NDR net.
+
+A detailed route of the unchanged release database, with the ECO's layers
+and options and no change at all, found 231 violations in its first
+iteration (metal spacing, 43 on M1 and 188 on M2), against the ECO's 251,
+with the wire length and via count of the release route unchanged. The
+router reads routed wires back without their taper, so it checks every wire
+of an NDR net at double spacing and flags the pins that it had tapered
+itself. Its first three iterations leave routed nets alone (251, 234, 234
+violations in the ECO's log), and the fourth rips up every net in a
+violation, NDR nets and neighbours alike. This reading rests on the
+router's published source, which may differ from the installed build, and on
+the classes and places of the violations, which the stopped run did not
+write out.
+
+A variant of the ECO stage that takes the NDR off the untouched NDR nets
+for the route and puts it back afterwards counted 16 violations at 30% of
+the first iteration and 23 at 70% (108 and 162 in the ECO), the ECO's counts
+less the unchanged route's. It was stopped by the machine's memory limit at
+75% of that iteration, beside another route, so it gave no net count, and
+it is not in the stage. Its cost is that the new wires keep only normal
+spacing from the untouched clock trunks near the mux.
 
 Enable checks
 -------------
@@ -321,9 +351,9 @@ What failed or went unchecked
 
 - The CK_TX low phase at the mux output misses 470 ps at FF by 0.01 ps, and
   the register pins miss it by 19.5 ps (SS) and 15.5 ps (FF).
-- The cause of the 123 clock nets rerouted was not found. The check of the
-  router's rules on the release database (``drt::check_drc``) was started
-  and stopped after 20 minutes in pin access, with no result.
+- The clock NDR fix for the extra nets rerouted did not finish a run
+  (section Nets rerouted), and the 231 violations of the unchanged route
+  were not located.
 - Hold at FF lost 0.7 to 1.3 ps below the CK_TX root. The cut of the held
   scan arcs, which gives back 0.25 to 0.5 ps of it, is not in the ECO's
   constraints (section Hold at the replay SRAM write data).

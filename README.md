@@ -241,8 +241,18 @@ Found by the project's own runs, probes and review, and not yet mended:
   distortion, most of it in the leaf buffers. A resized `ck_txf` root
   buffer, tried once, brought FF to 470.56 ps and took SS to 469.94 ps.
 - The ECO's detailed route on the routed release database changed 182 nets
-  besides the ten of the change, 120 of them clock nets across the die, for
-  a reason not found. The ECO's goal allows 250.
+  besides the ten of the change: every clock net under the clock NDR and
+  signal nets beside them. The router reads routed wires back without their
+  taper and finds spacing violations at those nets' pins, 231 of them in an
+  unchanged route of the release database. Taking the NDR off the untouched
+  nets for the route removed them in a stopped trial, and is not in the
+  stage (runs/clock_mux_eco.rst, section Nets rerouted). The ECO's goal
+  allows 250.
+- Hold at FF fell by 0.7 to 1.3 ps in the ECO, to +0.80 ps, because the
+  NAND3 root gives `clk_tx` slower edges and OpenSTA passes the scan
+  inputs' slew through arcs that case analysis holds. Cutting those arcs in
+  the mode files gave back 0.25 to 0.5 ps in a what-if, and is not in the
+  ECO's constraints (Design review, row E-11).
 - Any ECO round that changes a cell routes most nets again (56.4 min in the
   SHIFT round of the release 1.1 run). Its legalizer places every cell
   anew, so the global router destroys the wires of most nets. With the
