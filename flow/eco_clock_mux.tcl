@@ -178,6 +178,20 @@ filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# The router reads routed wires back without their taper, so it checks every wire of a
+# net under the clock NDR at double spacing, flags the pins that it had tapered itself and
+# reworks those nets and their neighbours. The rule is taken off the nets that keep their
+# wires for the route and put back after it.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $touched [$net getName]]} {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "nets routed without their NDR: [dict size $rules]"
+
 # The router can stop on a pin of an untouched net that has lost its access point beside
 # the new cells (DRT-1231). That net's wires are taken off too and the route runs again.
 set_thread_count $::env(NUM_CORES)
@@ -193,15 +207,27 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_clock_mux_drc.
     puts "\[ERROR\] detailed route: $message"
     exit 1
   }
-  set pin_name [string map {\\ {}} [lindex $found end]]
+  # the log keeps the database's escapes in the name, as in align_word\[271\]
+  set pin_name [lindex $found end]
   set split [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "\[ERROR\] no instance for pin $pin_name"
+    exit 1
+  }
   set net [net_of $inst [string range $pin_name [expr {$split + 1}] end]]
   puts "DRT-1231 on [$net getName]: its wires are taken off and the route runs again"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   dict set touched [$net getName] $net
+  if {[dict exists $rules [$net getName]]} {
+    $net setNonDefaultRule [dict get $rules [$net getName]]
+    dict unset rules [$net getName]
+  }
+}
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_clock_mux_antennas.log
 if {![design_is_routed]} {
