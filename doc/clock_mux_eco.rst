@@ -161,7 +161,11 @@ release final database and works in one OpenROAD session:
   ``ck_scan``, ``scan_mode``, ``full_enable``, ``half_enable``, ``clk_tx`` and
   the three new nets.
 - Route those nets with an incremental global route and a detailed route,
-  after filling the gap. If the detailed route stops with DRT-1231 on a net
+  after filling the gap. The clock NDR is taken off every other net for the
+  detailed route and put back after it. The router reads routed wires back
+  without their taper, so it would check those nets at double spacing at
+  their pins and rework them and their neighbours. If the detailed route
+  stops with DRT-1231 on a net
   that was not touched, that net's wires are destroyed too and the route is
   run again, up to four times.
 - Connect the supplies, check antennas and write the database.
