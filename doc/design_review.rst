@@ -476,19 +476,19 @@ the typical-only SRAM views, so they are estimates.
      - Keep the other branches where the tools allow, and compare the latency
        at the inverter and at ``fab_clock_root`` before and after.
      - ``nets_rerouted`` and the latency comparison on the ECO database
-     - open. The stage took the wires off 10 nets, and sign-off counted 192
-       rerouted. The enable synchronizer's clock moved by 0.4 ps at SS
+     - closed. The enable synchronizer's clock moved by 0.4 ps at SS
        (``u_full_clock_inv`` output at 830.6 and 831.0 ps in the setup check
        of ``full_enable``), and CK_FAB insertion stayed at 168.6 to 197.0 ps
-       (168.7 to 197.0 ps). The extra nets come from the clock NDR: a
-       detailed route of the unchanged release database found 231 spacing
-       violations on M1 and M2 in its first iteration, because the router
-       reads routed wires back without their taper and checks every wire of
-       an NDR net at double spacing. Its later iterations then rework those
-       nets and their neighbours. Taking the rule off the untouched NDR nets
-       for the route removed those violations in a run that was stopped
-       after 75% of the first iteration, so the fix is not in the stage
-       (run record "Clock mux ECO", section Nets rerouted)
+       (168.7 to 197.0 ps) in the first ECO run, which reworked 182 nets
+       beyond the ten of the change. Those came from the clock NDR: the
+       router reads routed wires back without their taper and found 231
+       spacing violations in an unchanged route of the release database.
+       The stage now takes the NDR off the untouched nets for its route. In
+       the release 1.2 run 16 nets changed shape, the ten and six other
+       signal nets, and sign-off counted 131, the other 115 being
+       the NDR nets written back with the same shapes and no taper flags
+       (run records "Clock mux ECO", section Nets rerouted, and "Release
+       1.2 run")
    * - E-8
      - minor
      - The four cells need about twice the AO222's 12 sites, and the plan

@@ -114,7 +114,7 @@ $(ECO_FINAL_ODB): $(ECO_BUILD)/stamps/6_1_final
 $(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
 	$(ECO_ORFS) RESULTS_DIR=$(CURDIR)/$(ECO_FINAL_DIR) do-gds
 
-.PHONY: eco-layout eco-final eco-gds eco-cells eco-clocks eco-records eco-enable-checks eco-views eco-picture
+.PHONY: eco-layout eco-final eco-gds eco-cells eco-clocks eco-records eco-enable-checks eco-views eco-picture eco-routed-picture
 eco-layout: $(ECO_ODB)
 eco-final: $(ECO_FINAL_ODB)
 eco-gds: $(ECO_FINAL_GDS)
@@ -155,3 +155,6 @@ eco-views: $(ECO_FINAL_GDS) $(ECO_SOURCE)/applied
 # routed picture of the mux site, from the ECO's GDS
 eco-picture: $(ECO_FINAL_GDS)
 	$(PYTHON_EXE) scripts/routed_picture.py $(ECO_FINAL_GDS) runs/clock_mux_eco.png 114 72 132 86
+
+eco-routed-picture: $(ECO_FINAL_GDS)
+	$(PYTHON_EXE) scripts/routed_picture.py $(ECO_FINAL_GDS) runs/release_1_2_routed.png

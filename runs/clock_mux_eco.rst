@@ -98,9 +98,11 @@ A variant of the ECO stage that takes the NDR off the untouched NDR nets
 for the route and puts it back afterwards counted 16 violations at 30% of
 the first iteration and 23 at 70% (108 and 162 in the ECO), the ECO's counts
 less the unchanged route's. It was stopped by the machine's memory limit at
-75% of that iteration, beside another route, so it gave no net count, and
-it is not in the stage. Its cost is that the new wires keep only normal
-spacing from the untouched clock trunks near the mux.
+75% of that iteration, beside another route, so it gave no net count. The
+stage took it up after this run (run record "Release 1.2 run"), where the
+route's first iteration found 16 violations and 16 nets changed shape. Its
+cost is that the new wires keep only normal spacing from the untouched
+clock trunks near the mux.
 
 Enable checks
 -------------
@@ -351,9 +353,7 @@ What failed or went unchecked
 
 - The CK_TX low phase at the mux output misses 470 ps at FF by 0.01 ps, and
   the register pins miss it by 19.5 ps (SS) and 15.5 ps (FF).
-- The clock NDR fix for the extra nets rerouted did not finish a run
-  (section Nets rerouted), and the 231 violations of the unchanged route
-  were not located.
+- The 231 violations of the unchanged route were not located.
 - Hold at FF lost 0.7 to 1.3 ps below the CK_TX root. The cut of the held
   scan arcs, which gives back 0.25 to 0.5 ps of it, is not in the ECO's
   constraints (section Hold at the replay SRAM write data).

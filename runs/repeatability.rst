@@ -99,9 +99,12 @@ run (commit 1e3356b, runs/release_1_1.rst) and a ``make signoff`` of commit
 ``SIGNOFF_JOBS=12``. Both read ``SIGNOFF PASS link_tx: 29 passed``, and the
 flow files of the two commits are the same. A third build of 1e3356b, from
 a fresh clone on an empty build folder (``make gds``), is the start of the
-clock mux ECO (run record "Clock mux ECO"). Only its timing and electrical
-checks were run with the release configuration (``signoff run
-signoff/link_tx.toml --only slack,electrical``).
+clock mux ECO (run record "Clock mux ECO"). The release stages of the
+release 1.2 run are a fourth build, from a fresh clone of 7e61210, whose
+release flow files are those of 1e3356b (run record "Release 1.2 run"). Of
+the third and fourth builds only the timing and electrical checks were run
+with the release configuration (``signoff run signoff/link_tx.toml --only
+slack,electrical``).
 
 .. list-table::
    :header-rows: 1
@@ -110,65 +113,80 @@ signoff/link_tx.toml --only slack,electrical``).
      - Release 1.1 run
      - 148f019 run
      - Third build of 1e3356b
+     - Release 1.2 run
    * - placement setup, hold WNS
      - +16.31, -7.43 ps
      - the same
      - not read
+     - +16.31, -7.43 ps
    * - clock tree setup before, after repair
      - -155.0, -5.5 ps
      - the same
      - not read
+     - -155.0, -5.5 ps
    * - global route setup before, after repair
      - -47.0, +5.1 ps
      - -42.9, +4.2 ps
      - -41.9, +4.2 ps
+     - -42.9, +4.2 ps
    * - global route wire
      - 576,350 um
      - 576,273 um
      - 576,321 um
+     - 576,275 um
    * - setup at SS, every mode
      - +12.9 ps
      - +13.75 ps
      - +14.2 ps
+     - +16.2 ps
    * - hold at FF, FULL, HALF, SHIFT
      - +4.58, +4.53, +9.19 ps
      - +9.30 ps in every mode
      - +1.58, +1.52, +2.11 ps
+     - +2.62, +2.56, +2.78 ps
    * - worst slew, SS and FF
      - 277.9, 278.1 ps
      - not recorded
      - 300.1, 308.9 ps
+     - 307.8, 313.7 ps
    * - IR drop, worst rail
      - 2.12% at 170.82 mW
      - 2.12% (14.85 mV) at 170.81 mW
+     - not run
      - not run
    * - cells
      - 54,638
      - 54,637
      - not read
+     - not read
    * - CK_TX insertion FULL, HALF at SS; skew
      - 321.0, 318.5 ps; 58.9 ps
      - 323.3, 318.8 ps; 59.6 ps
      - 321.4, 318.5 ps; 58.9 ps
+     - not run
    * - CK_FAB insertion at SS; skew
      - 206.5 ps; 41.5 ps
      - 197.0 ps; 28.9 ps
      - 197.0 ps; 28.4 ps
+     - not run
    * - SLVT share
      - 16.0%
      - 16.0%
+     - not read
      - not read
    * - flow to GDS
      - 11,746 s
      - 15,884 s
      - about 7,100 s on a faster machine
+     - 8,613 s
 
-Setup at SS spreads by 1.3 ps and hold at FF by 7.8 ps, and the worst slew
-by 31 ps. The hold margin is the route's, not the design's: the ECO rounds
-repair hold only where it is negative, so a build keeps whatever small
-positive margin its route left. In the 148f019 run the FULL hold round found
--3.8 ps after the route, added 28 hold buffers and routed again, and ended at
-+9.30 ps. The third build's rounds found +1.6 ps and repaired nothing.
+Setup at SS spreads by 3.3 ps and hold at FF by 7.8 ps, and the worst slew
+by 36 ps, over the four builds. The hold margin is the route's, not the
+design's: the ECO rounds repair hold only where it is negative, so a build
+keeps whatever small positive margin its route left. In the 148f019 run the
+FULL hold round found -3.8 ps after the route, added 28 hold buffers and
+routed again, and ended at +9.30 ps. The third build's rounds found +1.6 ps
+and the fourth's +2.6 ps, and neither repaired anything.
 
 Not run
 -------

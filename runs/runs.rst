@@ -322,3 +322,16 @@ that check.
      - 0 router violations; sign-off's routing, drc and lvs passed
      - 54,537 placed
      - 8,164 cells and 13,483 macros
+   * - release 1.2 run: ``make signoff``, release stages from an empty build
+       folder (release_1_2, release_1_2_signoff.txt)
+     - release database 7e61210 (flow of 1e3356b), ECO 5be22db
+     - every release stage, ECO layout stage with the clock NDR off the
+       untouched nets, final database and GDS, whole sign-off run on the
+       ECO configuration and own scripts: ``SIGNOFF PASS``, 30 passed
+     - +4.6 / +8.4 (sign-off, extracted; SHIFT +8.4)
+     - 0
+     - +1.62 / +1.59 / +1.59 (FULL, HALF, SHIFT)
+     - 0
+     - 0 router violations; sign-off's routing, drc and lvs passed
+     - 54,530 placed
+     - 8,163 cells and 13,483 macros
