@@ -405,13 +405,14 @@ clock pin of ``u_tx_output.tx_data[92]``. Of the 41.00 ps lost on the way from
 ``ck_txf``, the mux accounts for 13.50 ps and the leaf buffer for 11.00 ps.
 
 The clock mux ECO of release 1.2 (document "Clock mux ECO") replaces the
-AO222 by a NAND2 for each source into a NAND3. On its database, built on a
-clean build of release 1.1 (run record "Clock mux ECO"), the nominal low
-phase in FULL is 470.03 ps at SS and 469.99 ps at FF at the mux output, and
-450.48 and 454.51 ps at the register pins. The NAND pair delays CK_TX by
-12.2 ps more than the AO222 from ``ck_txf`` and 21.2 ps more from
-``ck_txh``, so the worst insertion at SS becomes 333.6 ps in FULL and
-339.7 ps in HALF, with skew unchanged. A top that balances to this block
+AO222 by a NAND2 for each source into a NAND3. On the release 1.2 run's
+database (run record "Release 1.2 run") the nominal low phase in FULL is
+469.99 ps at SS and 469.83 ps at FF at the mux output, and 450.38 and
+454.18 ps at the register pins. The NAND pair delays CK_TX by about 12 ps
+more than the AO222 from ``ck_txf`` and about 21 ps more from ``ck_txh``
+(first ECO run, run record "Clock mux ECO"), so the worst insertion at SS
+is 335.0 ps in FULL and 340.6 ps in HALF in the release 1.2 run, with skew
+at 58.9 ps. A top that balances to this block
 must use the figures of the database it receives.
 
 Rate switch

@@ -17,17 +17,17 @@ link_tx,timed_endpoints,52780
 link_tx,wire_length_um,486237
 link_tx-eco,bench_payload_full_gbps,476.09
 link_tx-eco,bench_payload_half_gbps,238.04
-link_tx-eco,cell_area_um2,8164.09
+link_tx-eco,cell_area_um2,8163.33
 link_tx-eco,core_area_um2,38755.8
 link_tx-eco,die_area_um2,39628.9
 link_tx-eco,excepted_endpoints,8946
 link_tx-eco,exceptions,33
-link_tx-eco,hold_slack_ns,0.000801
+link_tx-eco,hold_slack_ns,0.001594
 link_tx-eco,max_delays_ns,1.941
 link_tx-eco,multicycles,0
 link_tx-eco,period_ns,0.941176
-link_tx-eco,power_mw,170.79
-link_tx-eco,setup_slack_ns,0.004497
+link_tx-eco,power_mw,170.783
+link_tx-eco,setup_slack_ns,0.004555
 link_tx-eco,synth_cells,47974
 link_tx-eco,timed_endpoints,52780
-link_tx-eco,wire_length_um,486390
+link_tx-eco,wire_length_um,486395
