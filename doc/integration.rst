@@ -624,6 +624,13 @@ the database in every instance, connection and port. ``link_tx_pg.v`` holds
 all 175,069 instances with their 350,138 supply pins, none off its rail, and
 ``link_tx.v`` the 54,654 instances with signal pins.
 
+The views of release 1.2 come from the ECO database of the release 1.2 run
+(``make eco-views``, with the patched mode files), and ``views-check``
+passed on them with the same bounds: 0.92 ps at most between a model and
+flat timing, 1,270 of 1,270 free M7 tracks open, and 174,887 instances
+with supply pins and 54,546 with signal pins, each matching the database
+(run record "Release 1.2 run", section Views).
+
 The timing-model check passed in all nine files. The largest difference
 between a model and flat timing is 0.92 ps (hold at ``st_data[63]`` in SHIFT
 at SS), and at an output 0.33 ps. The clock-to-output of ``tx_data[0]``, which

@@ -8,25 +8,33 @@ partner acknowledges it, and sends one 512-bit word per CK_TX cycle to the PHY.
 It is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros, in three
 modes (FULL, HALF, SHIFT) on one database.
 
-![routed layout](runs/routed.png)
+![routed layout](runs/release_1_2_routed.png)
 
-The picture is the routed layout of release 1.1 (commit 1e3356b, RTL of
-f34d972, 243.81 x 162.54 um), drawn from the GDS of the release 1.1 run by
-`make routed-picture`: M2 grey, M3 light blue, M4 green, M5 orange, M6 red,
-M7 purple, and the M8 and M9 straps as dark outlines. The eight replay SRAMs
-fill the middle band and the eight queue register files the south row.
-runs/placed.png is the placed design, with the flip-flops coloured by unit.
+The picture is the routed layout of release 1.2 (243.81 x 162.54 um),
+drawn from the GDS of the release 1.2 run's ECO database by
+`make eco-routed-picture`: M2 grey, M3 light blue, M4 green, M5 orange, M6
+red, M7 purple, and the M8 and M9 straps as dark outlines. The eight replay
+SRAMs fill the middle band and the eight queue register files the south
+row. runs/routed.png is the release 1.1 layout, runs/clock_mux_eco.png the
+site of the CK_TX mux after the ECO, and runs/placed.png the placed design
+with the flip-flops coloured by unit.
 
-Release 1.1 is signed off. One `make signoff` from a fresh clone of commit
-1e3356b, on an empty build folder, built every stage, took the ECO rounds
-and read `SIGNOFF PASS link_tx: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, and every own script that it runs
-passed (`signoff: 6 passed, 0 failed`, 3 h 47 min in all;
-runs/release_1_1.rst, runs/release_1_1_signoff.txt). One own measurement on
-that database falls short and stands in signoff/pending: the CK_TX low
-phase in FULL at the register clock pins (429.59 ps at SS, against the
-470 ps that the rate switch must keep in simulation). It is not a check of
-the sign-off command. How the design got there:
+Release 1.2 is signed off. It is release 1.1's database with the AO222 at
+the CK_TX root replaced by a NAND2 for each clock source into a NAND3, as
+an ECO with its own sign-off configuration (document "Clock mux ECO"). Its
+`make signoff` built the release database from a fresh clone of commit
+7e61210 on an empty build folder. The ECO layout stage of that commit
+stopped on a fault of its own error handler, and the clone, fast-forwarded
+to 5be22db, ran `make signoff` again on the same build folder, which
+redid only the ECO stages. The sign-off step read `SIGNOFF PASS
+link_tx-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`,
+with `frozen` passing, and every own script passed (`signoff: 10 passed, 0
+failed`; runs/release_1_2.rst, runs/release_1_2_signoff.txt). One own
+measurement falls short and stands in signoff/pending: the CK_TX low phase
+in FULL, 469.99 ps at SS and 469.83 ps at FF at the mux output and 450.38
+and 454.18 ps at the register clock pins, against the 470 ps that the rate
+switch must keep in simulation. It is not a check of the sign-off command.
+How the design got there:
 
 - On the second pass (runs/second_pass.rst) every check passed except hold
   in SHIFT, which one scan input missed by 9.3 ps at FF.
@@ -36,8 +44,10 @@ the sign-off command. How the design got there:
   stage by stage over several sessions.
 - The clean-checkout run of ff4ce2c (runs/clean_checkout.rst) repeated that
   from the sources alone. Release 1.0 (b8a671d) repeated it with the flow's
-  later global-route and ECO set-up, and release 1.1 with the port buffers
-  at the pins.
+  later global-route and ECO set-up, and release 1.1 (1e3356b) with the
+  port buffers at the pins.
+- Release 1.2 adds the clock mux ECO (runs/clock_mux_eco.rst for its first
+  run, runs/release_1_2.rst for the release run).
 
 ## RTL freeze
 
@@ -55,79 +65,93 @@ worse than the same flow on the frozen RTL (runs/second_pass.rst).
 
 ## Targets
 
-Figures come from the release 1.1 run (`make signoff` from an empty build
-folder, commit 1e3356b, RTL of f34d972): from its sign-off step
-(runs/release_1_1_signoff.txt) and its own scripts, unless the run column
-names another.
+Figures come from the release 1.2 run (runs/release_1_2.rst): from its
+sign-off step on the ECO database (runs/release_1_2_signoff.txt) and its
+own scripts, unless the run column names another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Payload throughput, full rate | 476 Gb/s | 476.09 Gb/s | bench `workload`, sign-off step |
 | Payload throughput, half rate | 238 Gb/s | 238.04 Gb/s | bench `workload_half`, sign-off step |
 | Die area, outline at RTL freeze | 39,629.0 um2 or less | 39,629 um2 (243.81 x 162.54 um) | sign-off step, goals |
-| Setup at SS, routed | met | +12.9 ps FULL, +12.9 ps HALF, +12.9 ps SHIFT | sign-off step |
-| Hold at FF, routed | met | +4.58 ps FULL, +4.53 ps HALF, +9.19 ps SHIFT | sign-off step |
-| Slew, every pin | 320 ps or less | 277.9 ps at SS, 278.1 ps at FF | sign-off step |
-| CK_TX insertion delay at SS, mux included | 350 ps or less | 321.0 ps FULL, 318.5 ps HALF (routed, extracted) | `make clocks-final`, runs/release_1_1_clocks.txt |
-| CK_FAB insertion delay at SS | 350 ps or less | 206.5 ps (routed, extracted) | same table |
-| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 58.9 ps, CK_FAB 41.5 ps (routed, extracted) | same table |
-| Clock-pin slew | 60 ps or less | 50.7 ps at TT | sign-off step |
-| SLVT share of cells | 32% or less | 16.0% of 54,638 cells | `scripts/slvt_share.py` |
-| Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.12% VSS (14.9 mV), at 170.82 mW | sign-off step |
-| Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest (zero delay), 21.98 cycles worst; 22.3 cycles over 16 switches in the bench | `tests/run_clock_pulse.sh`, commit db6db6e, runs/rate_switch.rst; bench `rate_switch`, sign-off step |
+| Setup at SS, routed | met | +4.6 ps FULL, +8.4 ps HALF, +8.4 ps SHIFT | sign-off step |
+| Hold at FF, routed | met | +1.62 ps FULL, +1.59 ps HALF, +1.59 ps SHIFT | sign-off step |
+| Slew, every pin | 320 ps or less | 307.8 ps at SS, 313.7 ps at FF | sign-off step |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 335.0 ps FULL, 340.6 ps HALF (routed, extracted) | `make eco-clocks`, runs/release_1_2_clocks.txt |
+| CK_FAB insertion delay at SS | 350 ps or less | 196.8 ps (routed, extracted) | same table |
+| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 58.9 ps, CK_FAB 29.6 ps (routed, extracted) | same table |
+| Clock-pin slew | 60 ps or less | 49.8 ps at TT | sign-off step |
+| SLVT share of cells | 32% or less | 16.1% of 54,530 cells | `scripts/slvt_share.py` |
+| Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.12% VSS (14.9 mV), at 170.78 mW | sign-off step |
+| Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest (zero delay), 21.98 cycles worst; 22.3 cycles over 16 switches in the bench | `tests/run_clock_pulse.sh` on the release RTL (commit db6db6e, runs/rate_switch.rst) and in CI on the patched RTL; bench `rate_switch`, sign-off step |
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 8.89 cycles worst | bench `nak_latency`, sign-off step |
-| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/release_1_1_clocks.txt, runs/clock_table.rst (routed, SS and FF) | `make clocks-final` and `make clock-table` on the release 1.1 run's database |
+| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/release_1_2_clocks.txt, runs/clock_table.rst (routed, SS and FF) | `make eco-clocks` on the release 1.2 run's database; `make clock-table` on the release 1.1 run's |
 | Coverage of lines and branches | 90% | 99.56% of lines, 98.0% of branches | sign-off step |
 
-Hold at FF is +4.58 ps in FULL and +4.53 ps in HALF, lower than release
-1.0's +8.03 and +7.98 ps, on a path from `u_flit_packer.cnt_data_flits[1]`
-to `u_mailbox.return_held[21]`. The ECO rounds repair hold only where the
-slack is negative, so nothing was added on that path.
+Setup at SS in FULL is the `tx_data[178]` output budget. The NAND3 at the
+CK_TX root adds about 12 ps of insertion against the AO222, and the outputs'
+budget follows the tree, so that margin fell from +20.7 ps on the release
+database of the same build. Hold at FF is the write data of a replay SRAM.
+It lost 1.0 to 1.2 ps to the ECO, because the NAND3 gives `clk_tx` slower
+edges (Design review, row E-11).
 
 The rate-switch rule is measured, as the requirements and the plan define
 it, in simulation, on the CK_TX net without cell delays. On the routed
-database the CK_TX low phase in FULL is shorter, 452.42 ps at the mux output
-at SS without derate in the release 1.1 run and less at the register clock
-pins (runs/rate_switch.rst), because every cell of the mux and tree falls
-more slowly than it rises. The register pins' figure stands in
-signoff/pending under its own key. Sign-off's pulse-width check passes.
+database the CK_TX low phase in FULL is shorter, because every cell of the
+mux and tree falls more slowly than it rises. Without derate and with the
+late arrivals of both edges it is 469.99 ps at SS and 469.83 ps at FF at
+the mux output, and 450.38 and 454.18 ps at the register clock pins
+(release 1.1: 452.42 and 461.69 ps at the mux output, 429.59 and 445.69 ps
+at the register pins). These figures stand in signoff/pending under their
+own key. Sign-off's pulse-width check passes.
 
 The clock figures come from the routed database with extracted wires and
 the typical-only SRAM views, so the SRAM pins' figures are estimates. The
 IR figure takes the macros' Liberty power plus the locked `macro_mw` for
-each (121.8 mW for the 16 macros in the release 1.1 run), more than the
-52 mW that the requirements give the macros. The design is flat, so flat
-timing across a hierarchy does not apply.
+each (121.8 mW for the 16 macros), more than the 52 mW that the
+requirements give the macros. The design is flat, so flat timing across a
+hierarchy does not apply.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 replaces the AO222 at the CK_TX root by a NAND2 for each clock
-source into a NAND3, as an ECO on the release 1.1 database (document
-"Clock mux ECO"). The RTL, constraints and test changes are patches in
-`eco/`, which `make` applies to a copy in build/eco/src. The release 1.1
-RTL, constraints and flow scripts are unchanged, so `make gds` still builds
-the release 1.1 database, and the ECO stages start from it. The ECO has its
-own sign-off configuration, signoff/link_tx_eco.toml, with the same locked
-limits, a `[frozen]` table whose start is the release 1.1 database, the
-synthesis of the patched RTL for equivalence, and a bound on the nets
-rerouted.
+Release 1.2 is commit 5be22db (tag `release-1.2`). It replaces the AO222
+at the CK_TX root by a NAND2 for each clock source into a NAND3, as an ECO
+on the release 1.1 database (document "Clock mux ECO"). The RTL,
+constraints and test changes are patches in `eco/`, which `make` applies to
+a copy in build/eco/src. The release 1.1 RTL, constraints and flow scripts
+are unchanged, so `make gds` still builds the release 1.1 database, and the
+ECO stages start from it. The ECO has its own sign-off configuration,
+signoff/link_tx_eco.toml, with the same locked limits, a `[frozen]` table
+whose start is the release 1.1 database, the synthesis of the patched RTL
+for equivalence, and a bound of 250 on the nets rerouted.
 
-The ECO's first run (runs/clock_mux_eco.rst) started from a release 1.1
-database built from a fresh clone of 1e3356b on an empty build folder. Its
-layout stage placed the four cells with no other cell moved, rerouted the
-ten nets of the change in 35.0 min, and sign-off counted 192 nets rerouted.
-Its sign-off run read `SIGNOFF PASS link_tx-eco: 29 passed`, with
-`frozen` passing (runs/clock_mux_eco_signoff.txt), setup +4.5 ps at SS and
-hold +0.80 ps at FF, and `make eco-views` built the hand-off views from its
-database and passed their checks. The CK_TX low phase in FULL at the mux output is now 470.03 ps at SS and 469.99 ps at FF (452.42 and 461.69 ps
-in release 1.1), and 450.48 and 454.51 ps at the register clock pins
-(429.59 and 445.69 ps), so the pending row stays open. No `make signoff`
-from a fresh clone of the ECO commits has run yet, so release 1.2 is not
-tagged and release 1.1 is the signed-off release.
+In the release 1.2 run the ECO layout stage placed the four cells with no
+other cell moved and routed the ten nets of the change in 23.2 min, with the
+clock NDR taken off the untouched nets for the route. Sign-off counted 131
+nets rerouted, 192 in the ECO's first run without that step
+(runs/clock_mux_eco.rst). A second sign-off run of the same database with
+the release bars (`signoff run --release`) read `SIGNOFF PASS` too. `make
+eco-views` then built the hand-off views from the ECO database and passed
+their checks. Every checked figure of the nine timing models lies within
+0.92 ps of flat timing, the abstract keeps 1,270 of 1,270 free M7 tracks
+open, and both netlists match the database (174,887 instances with supply
+pins, 54,546 for timing).
+
+What is closed and what is open:
+
+- Closed: the ECO's whole sign-off run, with `frozen`, equivalence of the
+  patched RTL and the bound on rerouted nets; the cause of the extra nets
+  rerouted (review row E-7); the enable checks in every
+  mode; insertion and skew within their limits; the hand-off views of the
+  ECO database.
+- Open: the CK_TX low phase in FULL misses 470 ps at the mux output by
+  0.01 ps at SS and 0.17 ps at FF, and at the register pins by 19.6 and
+  15.8 ps (signoff/pending). Review row E-11 (the hold loss below the NAND3
+  root) stays open.
 
 To build release 1.1 alone, run `make gds` and then
-`signoff run signoff/link_tx.toml`, or check out commit 1e3356b (tag `release-1.1`) and run `make signoff`
-there.
+`signoff run signoff/link_tx.toml`, or check out commit 1e3356b (tag
+`release-1.1`) and run `make signoff` there.
 
 ## Release 1.1
 
@@ -137,9 +161,10 @@ a fresh clone on an empty build folder, read `SIGNOFF PASS link_tx: 29
 passed`, and passed every own script that it runs (`signoff: 6 passed, 0
 failed`). A second sign-off run of its database with the release bars
 (`signoff run --release`) read `SIGNOFF PASS` too. The commits after
-1e3356b change the views check, the documents
-and the records only, so every stage of the flow, and with it the database,
-the GDS and the views, is that of 1e3356b.
+1e3356b add the ECO and change the views check, the documents and the
+records, and leave the release flow's RTL, constraints and scripts as they
+are, so every stage of that flow, and with it the release database, is
+that of 1e3356b.
 
 Release 1.1 is tagged `release-1.1`. The previous release is 1.0, commit
 b8a671d (tag `release-1.0`, runs/release_1_0.rst). Release 1.1 differs from
@@ -189,7 +214,8 @@ The flow needs the machine's installed tools: Yosys with read_slang,
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator, Icarus Verilog,
 Python 3 with pytest, KLayout's Python module (`PYTHON_EXE`) for the picture,
 and the `signoff` command, which is the project's sign-off. Only
-`SIGNOFF PASS` from `signoff run signoff/link_tx.toml` counts as signed off.
+`SIGNOFF PASS` from `signoff run signoff/link_tx_eco.toml` (release 1.2)
+or `signoff run signoff/link_tx.toml` (release 1.1) counts as signed off.
 `make model` installs rumur from Debian's packages.
 
 ## Commands
@@ -207,7 +233,7 @@ and the `signoff` command, which is the project's sign-off. Only
 | `make eco-src eco-synth eco-bench` | the patched copy of the sources, its synthesis for equivalence, and the bench on the patched RTL through the ECO's sign-off configuration |
 | `make eco-clocks eco-records eco-enable-checks eco-views` | on the ECO database: the clock table, the rate-switch and clock records, the enable checks in each mode at SS and FF, and the hand-off views with their checks, in build/eco |
 | `make signoff` | the release 1.1 database to GDS, the ECO on it, then `signoff run signoff/link_tx_eco.toml` and the own checks on the ECO's final database, with one summary line |
-| `make routed-picture` | the routed picture above, from the final GDS |
+| `make routed-picture eco-routed-picture eco-picture` | the routed pictures: release 1.1's layout (runs/routed.png) from the release flow's GDS, the layout above from the ECO's GDS, and the mux site from the ECO's GDS |
 | `make scan-shift four-state slvt-share` | own checks: a shift through every scan chain of the placed netlist, a four-state simulation of each reset, the SLVT share |
 | `make picture` | the placement picture above, from the placed database |
 | `make model` | the Murphi protocol models (outside CI, about three minutes) |
@@ -222,9 +248,9 @@ and global-route stages breaks ties differently from run to run, so it
 flips a few cells (CK_TX delay buffers, one register) differently, and
 every later database differs. Five global routes of one input gave the
 same timing, wire length and repairs, and route guides of equal MD5, but
-four different sets of orientations. Over three clean builds of the
-release flow the final figures differ by 1.3 ps in setup at SS, 7.8 ps in
-hold at FF and 31 ps in the worst slew (run record "Repeatability of the
+four different sets of orientations. Over four clean builds of the
+release flow the final figures differ by 3.3 ps in setup at SS, 7.8 ps in
+hold at FF and 36 ps in the worst slew (run record "Repeatability of the
 release flow"), and each met the timing and slew limits.
 `build/` holds every generated file and is not committed.
 
@@ -236,19 +262,21 @@ Found by the project's own runs, probes and review, and not yet mended:
   release 1.1 it is 452.42 ps at the mux output and 429.59 ps at the
   register clock pins at SS without derate (signoff/pending,
   runs/rate_switch.rst). The clock mux ECO of release 1.2 brings the mux
-  output to 470.03 ps at SS and 469.99 ps at FF, and the register pins to
-  450.48 and 454.51 ps (runs/clock_mux_eco.rst). The rest is the tree's own
+  output to 469.99 ps at SS and 469.83 ps at FF, and the register pins to
+  450.38 and 454.18 ps (runs/release_1_2.rst; 470.03, 469.99, 450.48 and
+  454.51 ps in the first ECO run). The rest is the tree's own
   distortion, most of it in the leaf buffers. A resized `ck_txf` root
   buffer, tried once, brought FF to 470.56 ps and took SS to 469.94 ps.
-- The ECO's detailed route on the routed release database changed 182 nets
-  besides the ten of the change: every clock net under the clock NDR and
-  signal nets beside them. The router reads routed wires back without their
-  taper and finds spacing violations at those nets' pins, 231 of them in an
-  unchanged route of the release database. Taking the NDR off the untouched
-  nets for the route removed them in a stopped trial, and is not in the
-  stage (runs/clock_mux_eco.rst, section Nets rerouted). The ECO's goal
-  allows 250.
-- Hold at FF fell by 0.7 to 1.3 ps in the ECO, to +0.80 ps, because the
+- Sign-off counts 131 nets rerouted by the ECO, of which only 16 differ in
+  their shapes: the ten of the change and six other signal nets.
+  The other 115 are the untouched nets under the clock NDR. The stage takes
+  the rule off them for its detailed route, because the router reads
+  routed wires back without their taper and would rework them (192 nets in
+  the first ECO run), and the router then writes their wires back with the
+  same shapes and without the taper flags (runs/release_1_2.rst). The
+  ECO's goal allows 250.
+- Hold at FF fell by 0.7 to 1.3 ps in the ECO, to +1.59 ps in the release
+  1.2 run and +0.80 ps in the first ECO run, because the
   NAND3 root gives `clk_tx` slower edges and OpenSTA passes the scan
   inputs' slew through arcs that case analysis holds. Cutting those arcs in
   the mode files gave back 0.25 to 0.5 ps in a what-if, and is not in the
