@@ -188,6 +188,88 @@ FULL hold round found -3.8 ps after the route, added 28 hold buffers and
 routed again, and ended at +9.30 ps. The third build's rounds found +1.6 ps
 and the fourth's +2.6 ps, and neither repaired anything.
 
+ECO database
+------------
+
+Two builds have an ECO database: the release 1.2 run (run record "Release
+1.2 run") and a clean-checkout ``make signoff`` of commit 7018c12 on another
+machine of the same kind. That run started from a fresh clone on an empty
+build folder, with the default thread counts and ``SIGNOFF_JOBS=12``. Its
+logs are not in this repository, and only its figures are recorded here.
+Commit 7018c12 has the flow and ECO stages of release 1.2, so the run built
+release 1.2 in one ``make signoff`` of one commit, where the release 1.2 run
+took its release stages from 7e61210 and its ECO stages from 5be22db.
+
+Its release flow built in 9,018 s. The global route matched the release 1.1
+run's (-47.0 ps before repair), and the SHIFT hold round added 26 hold
+buffers and routed the design again, where the ECO rounds of the release
+1.2 run repaired no hold. No sign-off figures of its release database are
+recorded, so it is not a column of the table above. The sign-off step on
+the ECO database read::
+
+   SIGNOFF PASS link_tx-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``frozen`` 7 of 7 and ``record`` 18 of 18 items passed. The own scripts
+passed (``signoff: 10 passed, 0 failed``), and the whole ``make signoff``
+took 247 min.
+
+.. list-table:: ECO database of the two builds
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 run
+     - 7018c12 run
+   * - setup at SS, FULL / HALF / SHIFT
+     - +4.6 / +8.4 / +8.4 ps
+     - +0.87 / +10.9 / +10.9 ps
+   * - worst setup path in FULL
+     - ``tx_data[178]`` output budget
+     - ``tx_data[274]`` output budget
+   * - ``full_enable`` setup at SS
+     - +8.4 ps
+     - +10.9 ps
+   * - hold at FF, FULL / HALF / SHIFT
+     - +1.62 / +1.59 / +1.59 ps
+     - +6.00 / +5.97 / +7.86 ps
+   * - nets rerouted (sign-off)
+     - 131
+     - 126
+   * - placed cells; SLVT share
+     - 54,530; 16.1%
+     - 54,667; 16.0%
+   * - ``power_mw`` at TT
+     - 170.78
+     - 170.82 (clock network 15.4, registers 14.5, combinational 19.2,
+       macros 121.8)
+   * - IR drop, worst rail
+     - 2.12%
+     - 2.12%
+   * - CK_TX insertion at SS, FULL; latest in HALF; skew
+     - 276.1 to 335.0 ps; 340.6 ps; 58.9 ps
+     - 274.4 to 333.4 ps; 340.3 ps; 59.0 ps
+   * - CK_FAB insertion at SS; skew
+     - 167.2 to 196.8 ps; 29.6 ps
+     - 165.4 to 207.2 ps; 41.8 ps
+   * - CK_TX low phase in FULL, mux output, SS / FF
+     - 469.99 / 469.83 ps
+     - 470.02 / 470.02 ps
+   * - CK_TX low phase in FULL, register clock pins, SS / FF
+     - 450.38 / 454.18 ps
+     - 450.25 / 454.86 ps
+   * - release flow to GDS
+     - 8,613 s
+     - 9,018 s
+
+Setup at SS in FULL spreads from +0.87 to +4.6 ps between the two builds,
+and in HALF and SHIFT by 2.5 ps. Hold at FF spreads by 4.4 ps in FULL and
+HALF and 6.3 ps in SHIFT, and is higher in the build whose hold round
+repaired and routed again, as in the 148f019 run of the release flow. The
+CK_TX low phase, without derate and with the late arrivals of both edges,
+lies on either side of 470 ps at the mux output (469.83 to 470.02 ps) and
+stays 15 to 20 ps short at the register pins in both builds. The CK_FAB
+figures of the 7018c12 run are close to the release 1.1 run's (206.5 ps,
+skew 41.5 ps), whose global route it matched.
+
 Not run
 -------
 

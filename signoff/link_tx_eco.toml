@@ -26,10 +26,12 @@ except = [
 ]
 reason = "the CK_TX mux ECO replaces the AO222 at the root of clk_tx by three NAND2 and a NAND3, so the AO222 is removed, the four cells are added at its site, and the two buffers that clk_tx drives see a new driver; no other cell moves or changes"
 
-# The ten nets whose pins change, plus 240 (under 0.5% of the 56,190 nets) for the clock
-# trunks and neighbours that the router takes up on a routed database. The bound was set
-# after the first ECO route on a clean build, which rerouted 192 nets, 123 of them clock
-# nets away from the mux; what makes the router take those up was not found.
+# the ten nets of the change, with room for the clock nets under the NDR. the router reads
+# routed NDR wires back without their taper, so even an unchanged route finds M1/M2 spacing
+# violations on them and reworks those nets and their neighbours (192 nets in the first ECO
+# run). the stage now takes the NDR off untouched nets for its route and restores it after.
+# the release 1.2 run counted 131, of which 16 changed shape (the ten and six other signal
+# nets) and 115 NDR clock nets lost only their taper flags
 [[goal]]
 figure = "nets_rerouted"
 max = 250

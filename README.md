@@ -112,11 +112,23 @@ each (121.8 mW for the 16 macros), more than the 52 mW that the
 requirements give the macros. The design is flat, so flat timing across a
 hierarchy does not apply.
 
+## Releases
+
+A release is named by its commit. Its RTL commit is the last commit at or
+before it that changed rtl/, and release 1.2 takes release 1.1's RTL with
+the patch in eco/ applied.
+
+| Release | Commit | RTL commit | Run record |
+|---|---|---|---|
+| 1.0 | b8a671d | ab75dbb | runs/release_1_0.rst |
+| 1.1 | 1e3356b | ab75dbb | runs/release_1_1.rst |
+| 1.2 | 5be22db | ab75dbb + eco/ patch at 7fde15a | runs/release_1_2.rst |
+
 ## Release 1.2
 
-Release 1.2 is commit 5be22db (tag `release-1.2`). It replaces the AO222
-at the CK_TX root by a NAND2 for each clock source into a NAND3, as an ECO
-on the release 1.1 database (document "Clock mux ECO"). The RTL,
+Release 1.2 is commit 5be22db. It replaces the AO222 at the CK_TX root by
+a NAND2 for each clock source into a NAND3, as an ECO on the release 1.1
+database (document "Clock mux ECO"). The RTL,
 constraints and test changes are patches in `eco/`, which `make` applies to
 a copy in build/eco/src. The release 1.1 RTL, constraints and flow scripts
 are unchanged, so `make gds` still builds the release 1.1 database, and the
@@ -150,8 +162,8 @@ What is closed and what is open:
   root) stays open.
 
 To build release 1.1 alone, run `make gds` and then
-`signoff run signoff/link_tx.toml`, or check out commit 1e3356b (tag
-`release-1.1`) and run `make signoff` there.
+`signoff run signoff/link_tx.toml`, or check out commit 1e3356b and run
+`make signoff` there.
 
 ## Release 1.1
 
@@ -166,12 +178,11 @@ records, and leave the release flow's RTL, constraints and scripts as they
 are, so every stage of that flow, and with it the release database, is
 that of 1e3356b.
 
-Release 1.1 is tagged `release-1.1`. The previous release is 1.0, commit
-b8a671d (tag `release-1.0`, runs/release_1_0.rst). Release 1.1 differs from
-it in one rule of the placement repair, which now also puts a buffer at the
-pin of a port whose single buffer or inverter lies more than 10 um away
-(1,114 port buffers, against 597). The commit after it adds the netlists'
-read-back to `make views-check`.
+The previous release is 1.0, commit b8a671d (runs/release_1_0.rst).
+Release 1.1 differs from it in one rule of the placement repair, which now
+also puts a buffer at the pin of a port whose single buffer or inverter
+lies more than 10 um away (1,114 port buffers, against 597). The commit
+after it adds the netlists' read-back to `make views-check`.
 
 `make views` writes the hand-off views from the final database into
 build/views, one tool session for each file or mode and corner:
@@ -251,7 +262,12 @@ same timing, wire length and repairs, and route guides of equal MD5, but
 four different sets of orientations. Over four clean builds of the
 release flow the final figures differ by 3.3 ps in setup at SS, 7.8 ps in
 hold at FF and 36 ps in the worst slew (run record "Repeatability of the
-release flow"), and each met the timing and slew limits.
+release flow"), and each met the timing and slew limits. The two
+builds with an ECO database (the release 1.2 run and a clean-checkout `make
+signoff` of commit 7018c12 on another machine of the same kind) both passed
+sign-off, with setup at SS in FULL from +0.87 to +4.6 ps, hold at FF 4.4 to
+6.3 ps apart, and the CK_TX low phase at the mux output on either side of
+470 ps (runs/repeatability.rst, section ECO database).
 `build/` holds every generated file and is not committed.
 
 ## Known weaknesses
