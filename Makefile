@@ -16,6 +16,7 @@ all: place
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/eco.mk
+-include flow/power.mk
 
 test:
 	python3 -m pytest -q tests
