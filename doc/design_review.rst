@@ -8,8 +8,10 @@ revised plan, rows M-1 to M-4 from counterexamples of the protocol models
 (Plan, section Protocol models), rows V-1 to V-3 from the bench, its mutants
 and probes, row L-1 from the routed layout, and rows E-1 to E-10 from a
 review of the clock mux ECO plan (document "Clock mux ECO"), which worked
-cases on small OpenSTA netlists of the four NAND cells, and row E-11 from
-the trace of a hold loss on the ECO database. Test names are runs of the testbench unless
+cases on small OpenSTA netlists of the four NAND cells, row E-11 from
+the trace of a hold loss on the ECO database, and rows P-1 to P-3 from a
+review of the power recovery plan (run record "Power recovery"), which
+worked cases through it against the requirements and the plan. Test names are runs of the testbench unless
 marked otherwise. A run marked as passing passes on the RTL at ``NUM_VC`` =
 4, 5 and 8 and in the sign-off bench of the release 1.1 run (commit
 1e3356b). Figures from the clock-tree trial rest on placement parasitics and
@@ -549,3 +551,44 @@ the typical-only SRAM views, so they are estimates.
        phases moved by less than 0.3 ps. Not in release 1.2's constraints
        (run record "Clock mux ECO", section Hold at the replay SRAM write
        data)
+   * - P-1
+     - major
+     - A register swapped in the leakage round changes its clock pin's load
+       (0.476 fF as SLVT, 0.448 fF as RVT at SS), so the clock edge of every
+       register on that leaf moves, and the hold path at +1.59 ps at FF
+       (FEC output word into a replay SRAM's write data) can fail with no
+       swapped cell on it.
+     - Every cell with a pin on a clock net in any mode keeps its flavour in
+       the leakage round, registers included, and every check of the stage
+       compares the arrival of both edges at every clock pin with the
+       release 1.2 database, exactly.
+     - power recovery stage, clock arrivals in each of its 48 checks;
+       ``make power-clocks`` and ``make power-records``
+     - closed. 9,102 clock cells kept, no clock arrival changed (run record
+       "Power recovery")
+   * - P-2
+     - major
+     - The ``ck_fab`` port buffer (BUFx16f SLVT) and the CK_FAB root mux are
+       neither tree cells nor on the CK_TX path. A swap there moves every
+       CK_FAB latency with no timing rule to take it back, and sign-off's
+       ``clock_tree`` item fails.
+     - The kept set is found by the timer's clock network from each clock
+       port to the clock pins, in all three modes, which holds the port
+       buffers of ``ck_fab`` and ``ck_scan``, both root muxes and the CK_TX
+       mux, and adds the cells on ``scan_mode`` and the drivers of the clock
+       cells' other inputs (review row E-11).
+     - sign-off ``frozen`` on the recovered database (``clock_tree`` kept)
+     - closed. ``frozen`` 24 of 24 items passed
+   * - P-3
+     - minor
+     - Builds of one commit part after the clock tree, so targets judged "on
+       the same build" need that build's release 1.2 figures, not the
+       release 1.2 run's.
+     - ``make signoff`` also measures the release 1.2 database of the same
+       build: clock table, CK_TX phases, endpoint slacks, leakage, and
+       ``power_mw`` and slack from the sign-off command in a folder of its
+       own, and ``scripts/power_compare.py`` holds the recovered database
+       to them.
+     - ``make signoff`` steps ``eco_measure`` to ``eco_leakage`` and
+       ``power_compare``
+     - closed
