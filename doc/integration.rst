@@ -594,6 +594,14 @@ for 121.8 mW in all (release 1.1 run, sign-off). That is more than the 52 mW
 that the requirements give the macros. The standard-cell activity comes from
 the workload run without cell delays, so glitch power is left out.
 
+The top should budget 169.95 mW for the block at TT under the workload,
+121.8 mW of it in the macros (release 1.3, power recovery run, sign-off).
+The standard cells leak 0.568 mW at SS, 0.075 mW at TT and 0.047 mW at FF,
+and the macros' views give 2.06 mW at every corner, because they are
+typical only (run record "Power recovery"). Release 1.3 changes only
+threshold flavours, so the pins, the views' clock latencies and the
+routing over the block are those of release 1.2.
+
 Routing over the block
 ----------------------
 

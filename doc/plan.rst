@@ -952,6 +952,58 @@ of the placed netlist and passes at commit 499360f. On the final netlist of
 the release 1.1 run it passes as well. Chains of odd length come
 out inverted, because the scan flip-flops have only an inverted output.
 
+Power
+-----
+
+At TT under the workload the block takes 170.78 mW on the release 1.2
+database (release 1.2 run, sign-off). The 16 macros take 121.8 mW of it,
+their Liberty power plus the specification's ``macro_mw``. Of the 49.0 mW in
+standard cells, the combinational logic takes 19.1 mW, the clock network
+15.4 mW and the registers 14.5 mW. Internal energy is 97.6 mW of the
+total, switching 18.9 mW and leakage 2.2 mW, most of the leakage in the
+macros' views.
+
+Standard-cell leakage is small at TT (0.149 mW) but about seven times
+larger at SS (1.016 mW), where three quarters of it sits in the SLVT cells
+that timing repair chose. The clock tree's SLVT buffers hold 0.284 mW at SS,
+the SLVT combinational cells 0.466 mW and the LVT registers 0.192 mW.
+
+Most combinational cells have setup slack to spare, so release 1.3 swaps
+them to slower flavours in place after routing, keeping every cell with a
+pin on a clock net and every wire (run record "Power recovery"). The
+clock network and the registers, whose leakage is then 84% of what
+remains at SS, are not swapped, because a change of a clock pin's load
+moves the clock edges of every register on its leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - standard-cell leakage at SS (mW)
+     - 1.016
+     - 0.568
+   * - standard-cell leakage at TT (mW)
+     - 0.149
+     - 0.075
+   * - standard-cell leakage at FF (mW)
+     - 0.094
+     - 0.047
+   * - ``power_mw`` at TT (mW)
+     - 170.78
+     - 169.95
+   * - combinational power at TT (mW)
+     - 19.15
+     - 18.32
+   * - SLVT share of cells
+     - 16.1%
+     - 2.6%
+
+Leakage comes from ``scripts/leakage.tcl`` and power from sign-off, both on
+the build of the release 1.2 run.
+
 Verification
 ------------
 
