@@ -15,8 +15,10 @@ Every figure below comes from the build of the release 1.2 run
 same build. The stage, ``make power-gds``, ``make power-views`` and a
 ``signoff run signoff/link_tx_power.toml --record`` ran there on commit
 c5495d5, and ``make signoff`` then ran on commit 7599bdf on the same build
-folder (section Sign-off). No ``make signoff`` of one commit from a fresh
-clone on an empty build folder has run for release 1.3.
+folder (section Sign-off). Its sign-off step read ``SIGNOFF PASS
+link_tx-power: 30 passed`` and every own script passed. No ``make
+signoff`` of one commit from a fresh clone on an empty build folder has
+run for release 1.3.
 
 Baseline
 --------
@@ -378,16 +380,83 @@ Sign-off
 --------
 
 ``signoff run signoff/link_tx_power.toml --record`` on the recovered
-database read ``SIGNOFF PASS link_tx-power: 29 passed; not applicable:
-antenna, rebuilt, levels, faults, record`` and wrote the configuration's
-rows of runs/signoff.csv. ``frozen`` passed 24 of 24 items, with
+database, at c5495d5, read ``SIGNOFF PASS link_tx-power: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record`` and wrote the
+configuration's rows of runs/signoff.csv (commit 7599bdf). ``make signoff``
+at 7599bdf then ran on the same build folder with ``SIGNOFF_JOBS`` of 8.
+The release and ECO stamps matched, so ``make gds``, ``make eco-gds`` and
+``make power-gds`` took 3 to 5 s each. Its steps and times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Step
+     - Time (s)
+     - Result
+   * - ``eco_measure``
+     - 451
+     - ``SIGNOFF PARTIAL``, power and slack of the release 1.2 database:
+       ``power_mw`` 170.783, setup +4.555 ps, hold +1.594 ps
+   * - ``eco_clock_table``, ``eco_records``, ``eco_leakage``
+     - 1,844
+     - clock table, CK_TX phases and leakage of the release 1.2 database
+   * - ``signoff``
+     - 1,869
+     - ``SIGNOFF PASS link_tx-power: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults``
+   * - ``views`` (beside ``signoff``)
+     - 856
+     - ``make views-check`` passed (the views were built before, at
+       c5495d5, in about 40 min)
+   * - ``clock_table``, ``enable_checks``, ``records``
+     - 2,095
+     - passed
+   * - ``scan_shift``, ``slvt_share``, ``four_state``, ``leakage``
+     - 294
+     - passed; SLVT 2.6% of 54,530 cells
+   * - ``power_compare``, ``power_groups``, six ``slack_*``
+     - 8
+     - passed
+
+The whole ``make signoff`` took 109 min and ended ``signoff: 26 passed, 0
+failed``. The sign-off step's summary is in
+runs/power_recovery_signoff.txt. ``frozen`` passed 24 of 24 items, with
 ``nets_rerouted``, ``cells_added``, ``cells_removed`` and ``cells_moved`` at
-0 and ``cells_resized`` at 11,549. Setup slack was +5.06 ps and hold slack
-+2.76 ps.
+0 and ``cells_resized`` at 11,549, and ``record`` 18 of 18. Sign-off's slack
+equals the stage's own: setup at SS +5.06, +6.11 and +8.52 ps, hold at FF
++2.76 ps in every mode. The worst slew rose from 307.8 to 312.2 ps at SS and
+from 313.7 to 316.8 ps at FF (``_74786_/B``), against 320 ps. IR drop is
+2.09% on VDD and 2.12% on VSS (14.8 mV), as before.
+
+Clocks
+------
+
+``make power-clocks`` gives the same clock table as ``make eco-clocks`` on
+the release 1.2 database, to 0.1 ps in every row: CK_TX 276.1 to 335.0 ps in
+FULL and 281.7 to 340.6 ps in HALF at SS, skew 58.9 ps, and CK_FAB 167.2 to
+196.8 ps, skew 29.6 ps. The CK_TX phases of ``make power-records`` equal
+release 1.2's as well. In FULL without derate, with late edges, the low
+phase is 469.99 ps at SS and 469.83 ps at FF at the mux output and 450.38
+and 454.18 ps at the register pins, so the pending row on it is unchanged.
+The enable checks still find exactly one setup and one hold check for each
+enable in every mode. Their slack moved by 0.1 to 0.4 ps (``full_enable``
+setup +8.4 to +8.5 ps at SS), because cells ahead of the selects' drivers
+were swapped.
+
+The slack columns of the clock table (+4.7 ps setup at SS in FULL and HALF)
+come from a session that reads the constraints before the parasitics, so
+its port budgets differ from sign-off's, whose figures stand above.
 
 Not checked
 -----------
 
+- No ``make signoff`` of one commit from a fresh clone on an empty build
+  folder has run for release 1.3. The stage ran at c5495d5 and the
+  measurements and sign-off at 7599bdf, on the build of the release 1.2
+  run, whose release stages came from 7e61210 and ECO stages from 5be22db.
 - The stage's sessions time SS and FF only. TT is timed by sign-off alone.
 - The unit table counts swaps by the name's first part, and the flat
   netlist names most combinational cells by number only.
+- How far the stage's result varies between builds is not known, since it
+  ran on one build.

@@ -335,3 +335,16 @@ that check.
      - 0 router violations; sign-off's routing, drc and lvs passed
      - 54,530 placed
      - 8,163 cells and 13,483 macros
+   * - release 1.3, power recovery on the build of the release 1.2 run
+       (power_recovery, power_recovery_signoff.txt)
+     - stage c5495d5, ``make signoff`` 7599bdf, on release 1.2's database
+     - threshold swaps in place (11,549 cells, no wire changed), final
+       database and GDS, views, whole sign-off run on the power
+       configuration and own scripts: ``SIGNOFF PASS``, 30 passed
+     - +5.1 / +6.1 (sign-off, extracted; SHIFT +8.5)
+     - 0
+     - +2.76 / +2.76 / +2.76 (FULL, HALF, SHIFT)
+     - 0
+     - no route; sign-off's routing, drc and lvs passed
+     - 54,530 placed
+     - 8,163 cells and 13,483 macros

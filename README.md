@@ -10,14 +10,27 @@ modes (FULL, HALF, SHIFT) on one database.
 
 ![routed layout](runs/release_1_2_routed.png)
 
-The picture is the routed layout of release 1.2 (243.81 x 162.54 um),
-drawn from the GDS of the release 1.2 run's ECO database by
+The picture is the routed layout of releases 1.2 and 1.3 (243.81 x 162.54
+um), which differ only in threshold implants, not drawn here. It is drawn
+from the GDS of the release 1.2 run's ECO database by
 `make eco-routed-picture`: M2 grey, M3 light blue, M4 green, M5 orange, M6
 red, M7 purple, and the M8 and M9 straps as dark outlines. The eight replay
 SRAMs fill the middle band and the eight queue register files the south
 row. runs/routed.png is the release 1.1 layout, runs/clock_mux_eco.png the
 site of the CK_TX mux after the ECO, and runs/placed.png the placed design
 with the flip-flops coloured by unit.
+
+Release 1.3 is release 1.2's routed database with 11,549 cells swapped in
+place to another threshold flavour, which keeps every cell, place and wire
+(run record "Power recovery"). It cuts the standard cells' leakage at SS by
+44.1% and `power_mw` at TT from 170.78 to 169.95 mW, with setup at SS of
++5 ps or more at every endpoint and hold at FF better than release 1.2's.
+Its sign-off configuration, signoff/link_tx_power.toml, read `SIGNOFF PASS
+link_tx-power: 29 passed` in a `--record` run, with `frozen` passing and no
+net rerouted or cell added, removed or moved. The run of `make signoff`
+that signs it off came from the build of the release 1.2 run, with the
+release and ECO stages' stamps matching, not from a fresh clone on an empty
+build folder (section Release 1.3).
 
 Release 1.2 is signed off. It is release 1.1's database with the AO222 at
 the CK_TX root replaced by a NAND2 for each clock source into a NAND3, as
@@ -48,6 +61,8 @@ How the design got there:
   port buffers at the pins.
 - Release 1.2 adds the clock mux ECO (runs/clock_mux_eco.rst for its first
   run, runs/release_1_2.rst for the release run).
+- Release 1.3 adds the power recovery on the release 1.2 database
+  (runs/power_recovery.rst).
 
 ## RTL freeze
 
@@ -65,35 +80,41 @@ worse than the same flow on the frozen RTL (runs/second_pass.rst).
 
 ## Targets
 
-Figures come from the release 1.2 run (runs/release_1_2.rst): from its
-sign-off step on the ECO database (runs/release_1_2_signoff.txt) and its
-own scripts, unless the run column names another.
+Figures come from release 1.3 on the build of the release 1.2 run
+(runs/power_recovery.rst): from the sign-off step of its `make signoff` on
+the recovered database (runs/power_recovery_signoff.txt) and its own
+scripts, unless the run column names another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Payload throughput, full rate | 476 Gb/s | 476.09 Gb/s | bench `workload`, sign-off step |
 | Payload throughput, half rate | 238 Gb/s | 238.04 Gb/s | bench `workload_half`, sign-off step |
 | Die area, outline at RTL freeze | 39,629.0 um2 or less | 39,629 um2 (243.81 x 162.54 um) | sign-off step, goals |
-| Setup at SS, routed | met | +4.6 ps FULL, +8.4 ps HALF, +8.4 ps SHIFT | sign-off step |
-| Hold at FF, routed | met | +1.62 ps FULL, +1.59 ps HALF, +1.59 ps SHIFT | sign-off step |
-| Slew, every pin | 320 ps or less | 307.8 ps at SS, 313.7 ps at FF | sign-off step |
-| CK_TX insertion delay at SS, mux included | 350 ps or less | 335.0 ps FULL, 340.6 ps HALF (routed, extracted) | `make eco-clocks`, runs/release_1_2_clocks.txt |
+| Setup at SS, routed | met | +5.1 ps FULL, +6.1 ps HALF, +8.5 ps SHIFT | sign-off step |
+| Hold at FF, routed | met | +2.76 ps FULL, +2.76 ps HALF, +2.76 ps SHIFT | sign-off step |
+| Slew, every pin | 320 ps or less | 312.2 ps at SS, 316.8 ps at FF | sign-off step |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 335.0 ps FULL, 340.6 ps HALF (routed, extracted) | `make power-clocks`, the same as runs/release_1_2_clocks.txt |
 | CK_FAB insertion delay at SS | 350 ps or less | 196.8 ps (routed, extracted) | same table |
 | Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 58.9 ps, CK_FAB 29.6 ps (routed, extracted) | same table |
 | Clock-pin slew | 60 ps or less | 49.8 ps at TT | sign-off step |
-| SLVT share of cells | 32% or less | 16.1% of 54,530 cells | `scripts/slvt_share.py` |
-| Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.12% VSS (14.9 mV), at 170.78 mW | sign-off step |
+| SLVT share of cells | 32% or less | 2.6% of 54,530 cells (16.1% in release 1.2) | `scripts/slvt_share.py` |
+| Standard-cell leakage at SS, release 1.3 | 30% below release 1.2 on the same build | 0.568 mW against 1.016 mW, 44.1% below (TT 49.6%, FF 49.8%) | `make eco-leakage power-leakage`, `scripts/power_compare.py` |
+| Power at TT under the workload, release 1.3 | below release 1.2 on the same build | 169.95 mW against 170.78 mW | sign-off step, `make signoff` step `eco_measure` |
+| Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.12% VSS (14.8 mV), at 169.95 mW | sign-off step |
 | Rate switch, ten under traffic | no pulse under 470 ps, 64 CK_TXH cycles | 470 ps shortest (zero delay), 21.98 cycles worst; 22.3 cycles over 16 switches in the bench | `tests/run_clock_pulse.sh` on the release RTL (commit db6db6e, runs/rate_switch.rst) and in CI on the patched RTL; bench `rate_switch`, sign-off step |
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 8.89 cycles worst | bench `nak_latency`, sign-off step |
-| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/release_1_2_clocks.txt, runs/clock_table.rst (routed, SS and FF) | `make eco-clocks` on the release 1.2 run's database; `make clock-table` on the release 1.1 run's |
+| Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/release_1_2_clocks.txt, runs/clock_table.rst (routed, SS and FF) | `make eco-clocks` on the release 1.2 run's database, which `make power-clocks` repeats exactly on release 1.3's; `make clock-table` on the release 1.1 run's |
 | Coverage of lines and branches | 90% | 99.56% of lines, 98.0% of branches | sign-off step |
 
-Setup at SS in FULL is the `tx_data[178]` output budget. The NAND3 at the
-CK_TX root adds about 12 ps of insertion against the AO222, and the outputs'
-budget follows the tree, so that margin fell from +20.7 ps on the release
-database of the same build. Hold at FF is the write data of a replay SRAM.
-It lost 1.0 to 1.2 ps to the ECO, because the NAND3 gives `clk_tx` slower
-edges (Design review, row E-11).
+In release 1.3 the worst setup endpoint at SS in FULL is a CRC register
+(+5.05 ps), where the leakage round stopped at its +5 ps floor. In release
+1.2 it was the `tx_data[178]` output budget (+4.6 ps), which lost about
+12 ps of margin to the NAND3 at the CK_TX root, because the outputs' budget
+follows the tree. The worst hold endpoint at FF is now a scan input
+(+2.76 ps). In release 1.2 it was the write data of a replay SRAM
+(+1.62 ps), which lost 1.0 to 1.2 ps to the ECO because the NAND3 gives
+`clk_tx` slower edges (Design review, row E-11). The swaps slowed the data
+side of that path.
 
 The rate-switch rule is measured, as the requirements and the plan define
 it, in simulation, on the CK_TX net without cell delays. On the routed
@@ -123,6 +144,73 @@ the patch in eco/ applied.
 | 1.0 | b8a671d | ab75dbb | runs/release_1_0.rst |
 | 1.1 | 1e3356b | ab75dbb | runs/release_1_1.rst |
 | 1.2 | 5be22db | ab75dbb + eco/ patch at 7fde15a | runs/release_1_2.rst |
+| 1.3 | 7599bdf | as release 1.2 | runs/power_recovery.rst |
+
+## Release 1.3
+
+Release 1.3 is commit 7599bdf. A stage on release 1.2's routed database,
+`make power-recovery`, swaps cells between the R, L and SL flavours of the
+kit, which share outline and pin shapes, so no cell moves and every wire
+and the fill stay (run record "Power recovery"). It times each mode at SS
+and FF in six sessions side by side, and judges every swap in all six. A
+setup round first brings every endpoint to +5 ps at SS by swaps to faster
+flavours (two cells). A leakage round then swaps cells to slower flavours
+where the slack allows, and takes back any swap that brings an endpoint
+under +5 ps at SS, hold at FF under release 1.2's worst, a pin over its
+slew or capacitance limit, or any change of a clock arrival. Every cell
+with a pin on a clock net, the drivers of the clock mux's selects and the
+cells on `scan_mode` keep their flavour (Design review, rows P-1 and P-2).
+The RTL, constraints and release flow are release 1.2's.
+
+The recovered database has its own sign-off configuration,
+signoff/link_tx_power.toml: the same locked limits, a `[frozen]` table
+whose start is the release 1.2 database and which keeps ports, pins, pin
+order, outline, placement, clock tree, logic and every routing and via
+layer, and goals of 0 nets rerouted and 0 cells added, removed or moved.
+Its `power_mw` bound is the release 1.2 run's 170.78 mW. Builds of one
+commit part after the clock tree, so `make signoff` also measures the
+release 1.2 database of the same build and holds the recovered one to it
+(`scripts/power_compare.py`, review row P-3).
+
+The stage, its final database, GDS and views were built on the build
+folder of the release 1.2 run at commit c5495d5, and `signoff run
+signoff/link_tx_power.toml --record` wrote the configuration's rows of
+runs/signoff.csv. `make signoff` at 7599bdf then ran on the same folder.
+The release and ECO stamps matched, so it built nothing before the
+measurements. Its sign-off step read `SIGNOFF PASS link_tx-power: 30
+passed; not applicable: antenna, rebuilt, levels, faults`, with `frozen` 24
+of 24 and `record` 18 of 18 (runs/power_recovery_signoff.txt), and the
+views of the recovered database passed `make views-check`.
+Every own script passed (`signoff: 26 passed, 0 failed`), in 109 min in
+all with the views beside the sign-off step.
+
+| Figure, same build | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Standard-cell leakage at SS | 1.016 mW | 0.568 mW (-44.1%) |
+| Standard-cell leakage at TT | 0.149 mW | 0.075 mW (-49.6%) |
+| Standard-cell leakage at FF | 0.094 mW | 0.047 mW (-49.8%) |
+| `power_mw` at TT, workload | 170.78 mW | 169.95 mW |
+| Combinational power at TT | 19.15 mW | 18.32 mW |
+| SLVT share of cells | 16.1% | 2.6% |
+| Setup at SS, FULL / HALF / SHIFT | +4.6 / +8.4 / +8.4 ps | +5.1 / +6.1 / +8.5 ps |
+| Hold at FF, FULL / HALF / SHIFT | +1.62 / +1.59 / +1.59 ps | +2.76 / +2.76 / +2.76 ps |
+| Worst slew, SS / FF | 307.8 / 313.7 ps | 312.2 / 316.8 ps |
+| Cells swapped | | 11,549 (SL to L 2,419, SL to R 4,907, L to R 4,222, R to L 1) |
+
+The clock table (insertion, skew and the arrival at every clock pin) and
+the CK_TX phases are the same as release 1.2's on that build, because no
+cell on a clock net changed.
+
+What is closed and what is open:
+
+- Closed: leakage at SS 44.1% below release 1.2 (30% asked), `power_mw`
+  below release 1.2's, setup at SS of +5 ps or more at every endpoint in
+  every mode, hold at FF better than release 1.2's, the clock table
+  unchanged, the recovered database's whole sign-off run with `frozen`, its
+  own scripts and its views.
+- Open: no `make signoff` of one commit from a fresh clone on an empty
+  build folder has run for release 1.3. The CK_TX low phase stands in
+  signoff/pending as for release 1.2, and review row E-11 stays open.
 
 ## Release 1.2
 
@@ -213,7 +301,7 @@ with OpenROAD-flow-scripts, Verilator 5.046, Icarus Verilog 13.0, KLayout
 
 | Document | Contents |
 |---|---|
-| doc/plan.rst | the specification: data flow, units, clocks, floorplan, derived sizes and margins |
+| doc/plan.rst | the specification: data flow, units, clocks, floorplan, derived sizes and margins, power |
 | doc/interface.rst | ports, registers, status word, flit format, transmission and reset behaviour |
 | doc/integration.rst | notes for chip integration |
 | doc/design_review.rst | review findings and the test or run that covers each |
@@ -225,8 +313,9 @@ The flow needs the machine's installed tools: Yosys with read_slang,
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator, Icarus Verilog,
 Python 3 with pytest, KLayout's Python module (`PYTHON_EXE`) for the picture,
 and the `signoff` command, which is the project's sign-off. Only
-`SIGNOFF PASS` from `signoff run signoff/link_tx_eco.toml` (release 1.2)
-or `signoff run signoff/link_tx.toml` (release 1.1) counts as signed off.
+`SIGNOFF PASS` from `signoff run signoff/link_tx_power.toml` (release
+1.3), `signoff run signoff/link_tx_eco.toml` (release 1.2) or `signoff run
+signoff/link_tx.toml` (release 1.1) counts as signed off.
 `make model` installs rumur from Debian's packages.
 
 ## Commands
@@ -243,7 +332,10 @@ or `signoff run signoff/link_tx.toml` (release 1.1) counts as signed off.
 | `make eco-cells eco-layout eco-gds` | the clock mux ECO on the release database: the study of the NAND cells' sizes and flavours, the layout stage (the four cells placed with every other cell locked, and only their nets routed again), then the ECO's final database, netlist and GDS in build/eco/final |
 | `make eco-src eco-synth eco-bench` | the patched copy of the sources, its synthesis for equivalence, and the bench on the patched RTL through the ECO's sign-off configuration |
 | `make eco-clocks eco-records eco-enable-checks eco-views` | on the ECO database: the clock table, the rate-switch and clock records, the enable checks in each mode at SS and FF, and the hand-off views with their checks, in build/eco |
-| `make signoff` | the release 1.1 database to GDS, the ECO on it, then `signoff run signoff/link_tx_eco.toml` and the own checks on the ECO's final database, with one summary line |
+| `make power-recovery power-gds` | the power recovery on the ECO database: threshold swaps in place (six timing sessions of `POWER_SESSION_CORES` threads, default 2), then the recovered final database, netlist and GDS in build/power/final |
+| `make power-clocks power-records power-enable-checks power-views` | the same records and views as the ECO's, on the recovered database, in build/power |
+| `make eco-leakage power-leakage` | standard-cell leakage by flavour, class and unit at SS, TT and FF (`scripts/leakage.tcl`), before and after the swaps |
+| `make signoff` | the release 1.1 database to GDS, the ECO on it and the power recovery on that; measures the ECO database (`signoff --only power,slack`, clock table, records, leakage), runs `signoff run signoff/link_tx_power.toml` with the recovered database's views beside it, then the own checks and the before-and-after comparisons (`scripts/power_compare.py`, `scripts/power_groups.py`, `scripts/slack_histogram.py`), with one summary line |
 | `make routed-picture eco-routed-picture eco-picture` | the routed pictures: release 1.1's layout (runs/routed.png) from the release flow's GDS, the layout above from the ECO's GDS, and the mux site from the ECO's GDS |
 | `make scan-shift four-state slvt-share` | own checks: a shift through every scan chain of the placed netlist, a four-state simulation of each reset, the SLVT share |
 | `make picture` | the placement picture above, from the placed database |
@@ -273,6 +365,21 @@ sign-off, with setup at SS in FULL from +0.87 to +4.6 ps, hold at FF 4.4 to
 ## Known weaknesses
 
 Found by the project's own runs, probes and review, and not yet mended:
+
+- Release 1.3 is signed off on one build, the release 1.2 run's. The
+  stage ran there at c5495d5, and `make signoff` at 7599bdf found every
+  stage's stamp matching, so it only measured and signed off. No
+  fresh-clone `make signoff` of one commit has run for release 1.3, and
+  the spread of its figures between builds is not known.
+- The clock network and the registers keep their flavours, so 84% of the
+  remaining standard-cell leakage at SS (0.284 mW in the clock tree's SLVT
+  cells, 0.192 mW in the LVT registers) is out of the stage's reach. A swap
+  there would move clock edges that no rule takes back (Design review, rows
+  P-1 and P-2).
+- The leakage round left setup at SS at +5.05 ps in FULL and +6.11 ps in
+  HALF, its floor of +5 ps, against +4.6 and +8.4 ps in release 1.2, and
+  the worst slew rose from 307.8 to 312.2 ps at SS and from 313.7 to
+  316.8 ps at FF.
 
 - The CK_TX low phase in FULL is under 470 ps on the routed database. In
   release 1.1 it is 452.42 ps at the mux output and 429.59 ps at the
