@@ -421,7 +421,11 @@ The release and ECO stamps matched, so ``make gds``, ``make eco-gds`` and
 
 The whole ``make signoff`` took 109 min and ended ``signoff: 26 passed, 0
 failed``. The sign-off step's summary is in
-runs/power_recovery_signoff.txt. ``frozen`` passed 24 of 24 items, with
+runs/power_recovery_signoff.txt, and the stage's summary lines with the
+``power_compare`` and ``slvt_share`` output in runs/power_recovery_stage.txt.
+The layout picture of the README (runs/release_1_2_routed.png) serves
+release 1.3 too, since no wire or cell place changed and the picture draws
+no implant layer. ``frozen`` passed 24 of 24 items, with
 ``nets_rerouted``, ``cells_added``, ``cells_removed`` and ``cells_moved`` at
 0 and ``cells_resized`` at 11,549, and ``record`` 18 of 18. Sign-off's slack
 equals the stage's own: setup at SS +5.06, +6.11 and +8.52 ps, hold at FF

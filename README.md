@@ -81,9 +81,10 @@ worse than the same flow on the frozen RTL (runs/second_pass.rst).
 ## Targets
 
 Figures come from release 1.3 on the build of the release 1.2 run
-(runs/power_recovery.rst): from the sign-off step of its `make signoff` on
-the recovered database (runs/power_recovery_signoff.txt) and its own
-scripts, unless the run column names another.
+(runs/power_recovery.rst): from the sign-off step of its `make signoff` at
+commit 7599bdf on the recovered database (runs/power_recovery_signoff.txt)
+and its own scripts (runs/power_recovery_stage.txt), unless the run column
+names another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
