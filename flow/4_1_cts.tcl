@@ -202,6 +202,111 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_
   -sink_clustering_enable -repair_clock_nets
 puts "clock tree cells: [new_cells $before]"
 
+# trunk buffer places
+# The tree builder puts each trunk buffer at a branch point of its H-tree, which need not
+# lie near the sinks that the clustering gives it: on the release 1.4 tree the level-4
+# buffer of the north-west tx_data registers and lane-0 SRAMs sat 40 um east of and 40 to
+# 95 um south of its loads, so one net carried 137 um of wire to the farthest one. Each
+# trunk buffer, deepest level first, is moved along the line from its driver to the
+# centroid of its loads, to the point off the macros at which the sum of the squares of
+# the two wire lengths (driver to buffer, buffer to its farthest load) is least, since a
+# wire's delay grows with the square of its length. A move is kept only where that sum
+# falls by a fifth or more. CK_FAB's tree is left as built: its longest branch is far
+# inside the insertion limit, and on the release 1.4 placement the same moves raised its
+# insertion at SS from 229.0 to 233.0 ps.
+proc manhattan {ax ay bx by} {
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc inside_macro {x y macros} {
+  foreach box $macros {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc trunk_cost {dx dy x y loads} {
+  set far 0
+  foreach load $loads {
+    set far [expr {max($far, [manhattan $x $y {*}$load])}]
+  }
+  return [list [expr {double([manhattan $dx $dy $x $y]) ** 2 + double($far) ** 2}] \
+    [expr {[manhattan $dx $dy $x $y] + $far}]]
+}
+
+set macro_margin [expr {2 * $micron}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] - $macro_margin}] [expr {[$box yMin] - $macro_margin}] \
+      [expr {[$box xMax] + $macro_margin}] [expr {[$box yMax] + $macro_margin}]]
+  }
+}
+set trunks {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_([0-9]+)_} [$inst getName] -> level] && $level > 0
+      && ![string match *clk_fab* [$inst getName]]} {
+    lappend trunks [list $level $inst]
+  }
+}
+set moved 0
+foreach entry [lsort -integer -decreasing -index 0 $trunks] {
+  set inst [lindex $entry 1]
+  set output [[$inst findITerm Y] getNet]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$output eq "NULL" || $driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set cx [expr {$sum_x / [llength $loads]}]
+  set cy [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] bx by
+  lassign [trunk_cost $dx $dy $bx $by $loads] cost length
+  set best_cost $cost
+  set best ""
+  for {set step 0} {$step <= 20} {incr step} {
+    set x [expr {round($dx + ($cx - $dx) * $step / 20.0)}]
+    set y [expr {round($dy + ($cy - $dy) * $step / 20.0)}]
+    if {[inside_macro $x $y $macros]} {
+      continue
+    }
+    lassign [trunk_cost $dx $dy $x $y $loads] try_cost try_length
+    if {$try_cost < $best_cost} {
+      set best_cost $try_cost
+      set best [list $x $y $try_length]
+    }
+  }
+  if {$best eq "" || $best_cost > 0.8 * $cost} {
+    continue
+  }
+  lassign $best x y new_length
+  $inst setLocation $x $y
+  puts [format "trunk buffer %s moved %.1f um, driver to farthest load %.1f to %.1f um" \
+    [$inst getName] [expr {double([manhattan $bx $by $x $y]) / $micron}] \
+    [expr {double($length) / $micron}] [expr {double($new_length) / $micron}]]
+  incr moved
+}
+puts "trunk buffers moved: $moved"
+
 # Walk from a net back through buffers to the gate that drives the clock.
 proc clock_root {net} {
   while {1} {
