@@ -31,11 +31,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the ECO database of the release 1.4 run (make signoff step eco_measure); make signoff
+# the ECO database of the release 1.5 run (make signoff step eco_measure); make signoff
 # also holds each build to its own ECO database (scripts/power_compare.py)
 [[goal]]
 figure = "power_mw"
-max = 171.59
+max = 171.08
 [[mode]]
 name = "FULL"
 sdc = ["build/eco/src/constraints/full.sdc"]
