@@ -373,3 +373,16 @@ that check.
      - 0 after the ECO rounds' route; sign-off's routing, drc and lvs passed
      - 55,123 placed
      - 8,259 cells and 13,483 macros
+   * - release 1.5 run, ``make signoff`` on a copy of the release 1.4
+       run's build folder (release_1_5, release_1_5_signoff.txt)
+     - acea8ee; sign-off run 3235f18
+     - tree stage with the CK_TX trunk buffers moved toward their loads,
+       route, ECO rounds, clock mux ECO, power recovery, sign-off:
+       ``SIGNOFF PASS``, 29 passed
+     - +5.0 / +5.8 (sign-off, extracted; SHIFT +44.8)
+     - 0
+     - +1.04 / +1.04 / +1.04 (FULL, HALF, SHIFT)
+     - 0
+     - 0 after the detailed route; sign-off's routing, drc and lvs passed
+     - 54,531 placed
+     - 8,200 cells and 13,483 macros

@@ -8,39 +8,43 @@ partner acknowledges it, and sends one 512-bit word per CK_TX cycle to the PHY.
 It is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros, in three
 modes (FULL, HALF, SHIFT) on one database.
 
-![routed layout](runs/release_1_4_routed.png)
+![routed layout](runs/release_1_5_routed.png)
 
-The picture is the routed layout of release 1.4 (243.81 x 162.54 um), drawn
-from the GDS of the release 1.4 run's recovered database by
+The picture is the routed layout of release 1.5 (243.81 x 162.54 um), drawn
+from the GDS of the release 1.5 run's recovered database by
 `make power-routed-picture`: M2 grey, M3 light blue, M4 green, M5 orange, M6
 red, M7 purple, and the M8 and M9 straps as dark outlines. The eight replay
 SRAMs fill the middle band and the eight queue register files the south
-row. runs/release_1_2_routed.png is the layout of releases 1.2 and 1.3,
+row. runs/release_1_4_routed.png is the layout of release 1.4,
+runs/release_1_2_routed.png the layout of releases 1.2 and 1.3,
 runs/routed.png the release 1.1 layout, runs/clock_mux_eco.png the
 site of the CK_TX mux after the ECO, and runs/placed.png the placed design
 with the flip-flops coloured by unit.
 
-Release 1.4 is not signed off. It lays out again the RTL that mends four
+Release 1.5 is signed off. It is the RTL of release 1.4, which mends four
 faults of release 1.3 at its ports (run record "Replay, NAK and reset
 faults"): a replay that could start past the newest flit, NAKs lost while
 another crossed, a short `rst_fab_n` pulse that let a flit of the old link
 start, and a word taken while the CK_FAB link reset held the queue. Its
 constraints hold the SRAM hold checks with the 10% margin that the plan
-states, and every clock table now fails over the insertion and skew limits.
+states, and every clock table fails over the insertion and skew limits.
 `make signoff` builds it with the release flow, the clock mux ECO and the
-power recovery (runs/release_1_4.rst). Its `make signoff` at e4e66f3 ended
-with 6 of 26 steps failed, three of them through faults of the sign-off
-configurations, which commit fbdb26b mends. A sign-off run of the same
-recovered database at fbdb26b then read `SIGNOFF OPEN link_tx-power: 27
-passed; open: slack, clocks`, with every failure on the pending list
-(runs/release_1_4_signoff.txt): setup at SS in
-FULL misses by 3.9 ps at one output, `tx_data[17]`, and the port registers'
-clock skew of CK_TX is 48.5 ps at TT against 47.1 ps. CK_TX insertion at
-SS is 354.0 ps in FULL and 360.1 ps in HALF against 350 ps. All three come
-from the CK_TX tree, whose north output registers and lane-0 replay SRAMs
-come later than on release 1.3's layout (runs/release_1_4.rst, section
-Clock tree). Release 1.3 is the last signed-off release, and its RTL has
-the four faults.
+power recovery. Its tree stage moves each CK_TX trunk buffer toward its
+loads where that shortens its wires, which took CK_TX insertion at SS from
+354.0 to 322.0 ps in FULL and from 360.1 to 327.6 ps in HALF, and skew from
+75.5 to 44.7 ps (runs/release_1_5.rst, section Clock tree). A sign-off run
+of its recovered database at commit 3235f18 read `SIGNOFF PASS
+link_tx-power: 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record` (runs/release_1_5_signoff.txt), and every own script of
+`make signoff` passed. That `make signoff` (at acea8ee) ended with 2 of 26
+steps failed, both on pending rows that the new layout no longer needed,
+which 3235f18 removes. Its stages to placement came from the release 1.4
+run's build folder.
+
+Release 1.4 (e4e66f3) laid the same RTL out with the previous tree stage
+and is not signed off: setup at SS in FULL missed by 3.9 ps at
+`tx_data[17]`, the CK_TX port registers' skew by 6.7 ps at FF, and CK_TX
+insertion at SS reached 354.0 and 360.1 ps (runs/release_1_4.rst).
 
 Release 1.3 is release 1.2's routed database with 11,549 cells swapped in
 place to another threshold flavour, which keeps every cell, place and wire
@@ -87,6 +91,8 @@ How the design got there:
   (runs/power_recovery.rst).
 - Release 1.4 mends the RTL (runs/replay_nak_reset.rst) and lays it out
   again (runs/release_1_4.rst). It is not signed off.
+- Release 1.5 lays the same RTL out with the trunk buffers of the CK_TX
+  tree moved toward their loads (runs/release_1_5.rst), and is signed off.
 
 ## RTL freeze
 
@@ -134,23 +140,25 @@ names another.
 | Skew and insertion table, FULL and HALF, one database | a table in runs/ | runs/release_1_2_clocks.txt, runs/clock_table.rst (routed, SS and FF) | `make eco-clocks` on the release 1.2 run's database, which `make power-clocks` repeats exactly on release 1.3's; `make clock-table` on the release 1.1 run's |
 | Coverage of lines and branches | 90% | 99.56% of lines, 98.0% of branches | sign-off step |
 
-Release 1.4 is not signed off. Its figures, where they differ from the
-table above, come from its `make signoff` at e4e66f3 and the sign-off run at
-fbdb26b on the same recovered database (runs/release_1_4.rst,
-runs/release_1_4_signoff.txt):
+Release 1.5's figures, where they differ from the table above, come from
+the sign-off run at 3235f18 (runs/release_1_5_signoff.txt) and the own
+scripts of the `make signoff` at acea8ee (runs/release_1_5.rst), both on
+the release 1.5 run's recovered database:
 
-| Target | Required | Release 1.4 | Met |
+| Target | Required | Release 1.5 | Met |
 |---|---|---|---|
-| Setup at SS, routed | met | -3.85 ps FULL (`tx_data[17]`), +6.1 ps HALF, +46.9 ps SHIFT | no (signoff/pending) |
-| Hold at FF, routed | met | +9.2 ps in every mode, SRAM checks with the 10% margin | yes |
-| Port register skew, CK_TX | 47.1 ps or less | 48.5 ps at TT, 53.8 ps at FF | no (signoff/pending) |
-| CK_TX insertion delay at SS, mux included | 350 ps or less | 354.0 ps FULL, 360.1 ps HALF | no (signoff/pending, `scripts/check_clocks.py`) |
-| CK_FAB insertion delay at SS | 350 ps or less | 235.8 ps | yes |
-| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 75.5 ps, CK_FAB 36.3 ps | yes |
-| Standard-cell leakage at SS | 30% below the ECO database on the same build | 0.576 mW against 0.901 mW, 36.1% below | yes |
-| Power at TT under the workload | below the ECO database on the same build | 171.01 mW against 171.59 mW | yes |
-| Static IR drop per rail | 2.5% or less | 2.13% (14.9 mV) | yes |
-| SLVT share of cells | 32% or less | 2.7% of 55,123 cells | yes |
+| Setup at SS, routed | met | +5.0 ps FULL (`tx_data[263]` output budget), +5.8 ps HALF, +44.8 ps SHIFT | yes |
+| Hold at FF, routed | met | +1.04 ps in every mode, at a queue SRAM's read address with the 10% SRAM margin | yes |
+| Slew, every pin | 320 ps or less | 307.7 ps at SS, 300.0 ps at FF | yes |
+| Port register skew, CK_TX | 47.1 ps or less | 24.4 ps at SS, 18.8 ps at TT, 22.9 ps at FF | yes |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 322.0 ps FULL, 327.6 ps HALF (`make power-clocks`) | yes |
+| CK_FAB insertion delay at SS | 350 ps or less | 230.4 ps | yes |
+| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 44.7 ps, CK_FAB 36.0 ps | yes |
+| Clock-pin slew | 60 ps or less | 40.9 ps at TT | yes |
+| Standard-cell leakage at SS | 30% below the ECO database on the same build | 0.572 mW against 0.887 mW, 35.5% below | yes |
+| Power at TT under the workload | below the ECO database on the same build | 170.53 mW against 171.08 mW | yes |
+| Static IR drop per rail | 2.5% or less | 2.10% VDD, 2.28% VSS (16.0 mV) | yes |
+| SLVT share of cells | 32% or less | 2.8% of 54,531 cells | yes |
 
 In release 1.3 the worst setup endpoint at SS in FULL is a CRC register
 (+5.05 ps), where the leakage round stopped at its +5 ps floor. In release
@@ -192,6 +200,7 @@ the patch in eco/ applied.
 | 1.2 | 5be22db | ab75dbb + eco/ patch at 7fde15a | runs/release_1_2.rst |
 | 1.3 | 7599bdf | as release 1.2 | runs/power_recovery.rst |
 | 1.4, not signed off | e4e66f3 | 3ee4310 + eco/ patch | runs/release_1_4.rst |
+| 1.5 | 3235f18 | 3ee4310 + eco/ patch | runs/release_1_5.rst |
 
 ## Release 1.3
 
@@ -268,7 +277,7 @@ constraints and test changes are patches in `eco/`, which `make` applies to
 a copy in build/eco/src. The release 1.1 RTL, constraints and flow scripts
 were unchanged up to release 1.3, so `make gds` built the release 1.1
 database there, and the ECO stages start from the release database. The
-same patches and stages serve release 1.4's layout. The ECO has its own sign-off configuration,
+same patches and stages serve the layouts of releases 1.4 and 1.5. The ECO has its own sign-off configuration,
 signoff/link_tx_eco.toml, with the same locked limits, a `[frozen]` table
 whose start is the release 1.1 database, the synthesis of the patched RTL
 for equivalence, and a bound of 250 on the nets rerouted.
@@ -362,7 +371,7 @@ OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator, Icarus Verilog,
 Python 3 with pytest, KLayout's Python module (`PYTHON_EXE`) for the picture,
 and the `signoff` command, which is the project's sign-off. Only
 `SIGNOFF PASS` from `signoff run signoff/link_tx_power.toml` (releases
-1.3 and 1.4), `signoff run signoff/link_tx_eco.toml` (release 1.2) or `signoff run
+1.3 to 1.5), `signoff run signoff/link_tx_eco.toml` (release 1.2) or `signoff run
 signoff/link_tx.toml` (release 1.1) counts as signed off.
 `make model` installs rumur from Debian's packages.
 
@@ -417,13 +426,11 @@ sign-off, with setup at SS in FULL from +0.87 to +4.6 ps, hold at FF 4.4 to
 
 Found by the project's own runs, probes and review, and not yet mended:
 
-- Release 1.4 is not signed off. Its CK_TX tree puts the north
-  `tx_data` registers and the two lane-0 replay SRAMs later than release
-  1.3's did: setup at SS in FULL misses by 3.9 ps at `tx_data[17]`, the
-  port registers' skew by 1.4 ps at TT and 6.7 ps at FF, and insertion at
-  SS by 4.0 ps in FULL and 10.1 ps in HALF (signoff/pending). The tree
-  stage's delay buffer change took 15.6 ps off the insertion estimate, and
-  the rest was not reached in this run (runs/release_1_4.rst).
+- Release 1.5 holds at FF by only +1.04 ps, at the read address of a
+  queue SRAM with the 10% SRAM margin, and its figures at the SRAM pins
+  rest on typical-only views. No `make signoff` of one commit has run for
+  it from an empty build folder: its stages to placement came from the
+  release 1.4 run's build.
 - Release 1.3 is signed off on one build, the release 1.2 run's, and its
   RTL has the four faults that release 1.4 mends. No fresh-clone `make
   signoff` of one commit has run for release 1.3.
