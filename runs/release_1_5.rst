@@ -173,8 +173,16 @@ setup row of each configuration and for the CK_TX port skew row. The
 sign-off step read ``SIGNOFF FAIL link_tx-power: 28 passed; failed: slack,
 clocks`` on that cause alone, with power 170.53 mW, setup +5.02 ps and hold
 +0.46 ps. Commit 3235f18 removes those rows and the CK_TX insertion row,
-and bounds the power by this build's ECO database (171.08 mW). The sign-off
-run at that commit on the same database is in runs/release_1_5_signoff.txt.
+and bounds the power by this build's ECO database (171.08 mW). ``signoff
+run signoff/link_tx_power.toml --record -j 8`` at that commit on the same
+database then read ``SIGNOFF PASS link_tx-power: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record`` (runs/release_1_5_signoff.txt)
+and wrote the configuration's rows of runs/signoff.csv. Its worst setup at
+SS is +5.02 ps in FULL at the ``tx_data[263]`` output budget, +5.81 ps in
+HALF and +44.75 ps in SHIFT; its worst hold at FF is +1.04 ps at a queue
+SRAM's read address; the CK_TX port registers lie within 24.4 ps of their
+mean at SS, 18.8 ps at TT and 22.9 ps at FF, against 47.1 ps; IR drop is
+2.10% on VDD and 2.28% on VSS.
 The views, the clock tables and their limits, the enable checks, the scan
 shift, four-state, SLVT, leakage, power comparison and histogram steps
 passed.
