@@ -29,7 +29,7 @@ set_false_path -hold -from [get_ports {rst_fab_n rst_tx_n}]
 # The flow stitches the CK_FAB registers into the first chains and the CK_TX registers
 # into the rest. In functional modes each chain's ports are timed on its own clock, with
 # 40% of its period outside the block.
-set fabric_chains 4
+set fabric_chains 5
 set fabric_scan {}
 set transmit_scan {}
 for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {

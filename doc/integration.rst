@@ -500,8 +500,8 @@ Scan
 
 All flip-flops except those listed below are ASAP7 scan flip-flops (SDFH),
 stitched by location into 18 chains. A chain holds flip-flops of one domain
-only, so no lockup latches are needed. Chains 0 to 3 hold the CK_FAB
-flip-flops and chains 4 to 17 the CK_TX flip-flops, and each chain runs from
+only, so no lockup latches are needed. Chains 0 to 4 hold the CK_FAB
+flip-flops and chains 5 to 17 the CK_TX flip-flops, and each chain runs from
 ``scan_in[n]`` to ``scan_out[n]`` on the east edge. On the final database the
 chains hold 384 to 434 flip-flops, 7,609 in all (release 1.1 run, scan
 shift simulation through all 18 chains).

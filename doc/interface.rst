@@ -247,7 +247,7 @@ Registers
      - RO
      - 0
      - bits 15:0: NAKs naming a flit that is not unacknowledged, and NAKs
-       that find the NAK queue full
+       that find the NAK queue full (section Status input)
    * - 0x23
      - ``NAK_REPLAYS``
      - RO
@@ -326,10 +326,12 @@ acknowledged. ``d = (ack - last_ack) mod 4096``:
 Kind 0, NAK. When ``nak_count`` advances, the NAK names flit ``nak_seq``.
 If ``nak_seq`` is unacknowledged and numbered, transmission rewinds to it
 (Replay). Otherwise it is dropped and counted in ``NAK_ERRORS``. Every NAK
-taken reaches the CK_TX side in order through a queue of 8 NAKs. With CK_TX
-on ``ck_txf`` a NAK on every CK_FAB cycle never fills it. At half rate, or
-while a rate switch stops CK_TX, NAKs on consecutive CK_FAB cycles can fill
-it, and a NAK that finds it full is dropped and counted in ``NAK_ERRORS``.
+taken reaches the CK_TX side in order through a queue of 32 NAKs, and up to 8
+waiting NAKs act in one CK_TX cycle as if taken one after another. A NAK on
+every CK_FAB cycle therefore never fills the queue, at either rate and through
+a rate switch. It fills only if CK_TX stops for more than about 20 ns outside
+a rate switch, and a NAK that then finds it full is dropped and counted in
+``NAK_ERRORS``.
 
 Kind 0, credit. When ``credit_valid`` is set, ``credit_vc`` is below
 ``NUM_VC`` and ``credit_count`` advances by ``d``, VC ``credit_vc`` gains
@@ -636,7 +638,7 @@ registers later than the CK_FAB registers by about the difference of the two
 insertion delays, so a flip-flop that takes data from the other side can
 capture the value that the same edge launches. A test must
 mask these flip-flops in capture: the first stage of every synchronizer
-between the two sides (the queue, ack and NAK pointers, the mailbox
+between the two sides (the queue, ack and NAK pointers, the NAK row releases, the mailbox
 handshakes and the reset release flags), the mailbox records
 (``u_mailbox.forward_tx`` and ``u_mailbox.return_fab``) and the NAK register
 (``u_nak_sync.nak_seq_tx``). A reset in scan mode must hold both pins low together for at least

@@ -90,9 +90,9 @@ Units
        CK_FAB cycle
    * - ``nak_sync``
      - both
-     - queue of 8 NAKed flits with Gray-coded pointers, so that every NAK
-       reaches ``replay_ctrl`` in order. The flit is registered on CK_TX
-       before ``replay_ctrl`` uses it.
+     - queue of 32 NAKed flits with a Gray-coded write pointer and a
+       release toggle for each row. Up to 8 waiting flits are registered on
+       CK_TX each cycle and reach ``replay_ctrl`` together, oldest first.
    * - ``mailbox``
      - both
      - toggle-handshake crossings of held values (registers and credit
@@ -819,6 +819,33 @@ At half rate the CK_FAB part takes fewer CK_TX cycles, so the budget holds
 there too. The worst latency in the ``nak_latency`` run of the release 1.1
 run's sign-off bench was 8.89 CK_TX cycles, and 9.05 cycles at commit
 67de036.
+
+NAK queue
+^^^^^^^^^
+
+NAKs may come on every CK_FAB cycle, and at half rate CK_TX is the slower
+clock. ``nak_sync`` therefore offers every waiting NAK, up to 8, to
+``replay_ctrl`` in one CK_TX cycle, so a NAK never waits behind the ones
+before it. The NAKs offered together are judged as if taken one after
+another. The oldest that starts or restarts a replay acts, and every later
+one would then find that replay waiting for its first flit and change
+nothing, so the rest are dropped. The first offered NAK takes the same path as
+a single NAK, and the budget above holds.
+
+A row is released when the toggle that the CK_TX side flips for it has been
+synchronized back to CK_FAB. The CK_TX side can take up to 8 rows in a cycle,
+and a Gray read pointer, which must move one step at a time, could not carry
+that. A row is in use from its write until its release is seen in CK_FAB, at
+half rate for about 11 CK_FAB cycles: up to three CK_TX cycles to synchronize
+the write pointer, one to take the row and up to three CK_FAB cycles for the
+toggle. A rate switch stops CK_TX for at most about 6 ns (two falling edges of
+the old clock to stop it and two of the new one to start it, estimate), and
+the rows written meanwhile are taken within two cycles of the restart. With a
+NAK on every CK_FAB cycle fewer than 20 of the 32 rows are therefore in use.
+The unit bench ``cdc_nak`` sends bursts of 24 NAKs on consecutive CK_FAB
+cycles at both rates, also across a 12 ns stop of CK_TX, and saw at most 19
+rows in use with none lost. The queue fills only when CK_TX stops for about
+20 ns or more outside a rate switch.
 
 Throughput
 ^^^^^^^^^^

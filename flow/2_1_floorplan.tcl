@@ -13,7 +13,8 @@ read_constraints constraints/full.sdc
 check_constraints
 
 # outline
-# The die is 3:2 and the core takes the synthesized cells and macros at 52%.
+# The outline was frozen with the RTL, a 3:2 die whose core took the synthesized cells and
+# macros of that RTL at 52%. It is kept, so cells added by later RTL fixes raise the utilization.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -27,15 +28,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.52}]
 
-# The die height is a whole number of row pairs plus the margins, so the
-# width at exactly 1.5 times the height stays on the site grid.
 set margin 1.08
-set height [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_area)) / 3}]
-set pairs [expr {round(($height - 2 * $margin) / 0.54)}]
-set height [expr {2 * $margin + $pairs * 0.54}]
-set width [expr {1.5 * $height}]
+set height 162.54
+set width 243.81
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]

@@ -252,8 +252,11 @@ module link_tx #(
   // crossings into CK_TX
   logic [11:0] tx_next_seq;
   logic [11:0] ack_seq;
-  logic        nak_valid;
-  logic [11:0] nak_seq;
+  localparam int NAK_WINDOW = 8;
+
+  logic [NAK_WINDOW-1:0]       nak_valid;
+  logic [NAK_WINDOW-1:0][11:0] nak_seq;
+  logic [NAK_WINDOW-1:0]       nak_upper;
 
   ack_sync u_ack_sync (
     .clk_fab     (clk_fab),
@@ -266,7 +269,7 @@ module link_tx #(
     .ack_seq     (ack_seq)
   );
 
-  nak_sync u_nak_sync (
+  nak_sync #(.DEPTH(32), .WINDOW(NAK_WINDOW)) u_nak_sync (
     .clk_fab     (clk_fab),
     .fab_link_rst(fab_link_rst),
     .nak_take    (nak_take),
@@ -275,7 +278,8 @@ module link_tx #(
     .clk_tx      (clk_tx),
     .tx_link_rst (tx_link_rst),
     .nak_valid   (nak_valid),
-    .nak_seq     (nak_seq)
+    .nak_seq     (nak_seq),
+    .nak_upper   (nak_upper)
   );
 
   logic                    tx_cfg_update;
@@ -465,12 +469,13 @@ module link_tx #(
   logic [1:0] read_index;
   logic       hold_quiet;
 
-  replay_ctrl u_replay_ctrl (
+  replay_ctrl #(.WINDOW(NAK_WINDOW)) u_replay_ctrl (
     .clk               (clk_tx),
     .rst               (tx_link_rst),
     .ack_seq           (ack_seq),
     .nak_valid         (nak_valid),
     .nak_seq           (nak_seq),
+    .nak_upper         (nak_upper),
     .replay_timeout    (replay_timeout),
     .replay_limit      (replay_limit),
     .tx_hold           (tx_hold),

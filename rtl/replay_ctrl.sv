@@ -1,10 +1,13 @@
-module replay_ctrl (
-  input  logic        clk,
-  input  logic        rst,
+module replay_ctrl #(
+  parameter int WINDOW = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst,
 
-  input  logic [11:0] ack_seq,
-  input  logic        nak_valid,
-  input  logic [11:0] nak_seq,
+  input  logic [11:0]             ack_seq,
+  input  logic [WINDOW-1:0]       nak_valid,
+  input  logic [WINDOW-1:0][11:0] nak_seq,
+  input  logic [WINDOW-1:0]       nak_upper,
   input  logic [15:0] replay_timeout,
   input  logic [3:0]  replay_limit,
   input  logic        tx_hold,
@@ -103,8 +106,6 @@ module replay_ctrl (
   logic [15:0] timeout_limit;
   logic        timer_expired;
   logic        busy;
-  logic        nak_is_sent;
-  logic        nak_is_replayed;
   logic        nak_start;
   logic        nak_restart;
   logic        timer_start;
@@ -126,11 +127,41 @@ module replay_ctrl (
     end
   end
 
-  assign nak_is_sent = (nak_seq + ~ack_previous) < sent_count;
-  assign nak_is_replayed = (nak_seq - replay_first) < replayed_count;
+  // NAKs offered in one cycle act as if taken one after another. the oldest that starts or
+  // restarts a replay acts, and every later one would then change nothing, so the rest are
+  // dropped. slots marked upper are older than the others.
+  logic [WINDOW-1:0] nak_acts;
+  logic [WINDOW-1:0] nak_acts_upper;
+  logic [WINDOW-1:0] nak_first;
+  logic              nak_any;
+  logic [11:0]       nak_act_seq;
+  logic [11:0]       nak_base_n;
+  logic [11:0]       nak_span;
 
-  assign nak_start = nak_valid && !busy && nak_is_sent && !link_down;
-  assign nak_restart = nak_valid && replay_active && nak_is_replayed && !link_down;
+  // outside a replay a NAK must name a sent flit, during one a flit already sent again. each
+  // range is checked as one add, seq - ack - 1 = seq + ~ack and seq - first = seq + ~first + 1
+  assign nak_base_n = replay_active ? ~replay_first : ~ack_previous;
+  assign nak_span = replay_active ? replayed_count : sent_count;
+
+  always_comb begin
+    for (int k = 0; k < WINDOW; k++) begin
+      nak_acts[k] = nak_valid[k] && (nak_seq[k] + nak_base_n + 12'(replay_active)) < nak_span;
+    end
+  end
+
+  assign nak_acts_upper = nak_acts & nak_upper;
+  assign nak_first = (nak_acts_upper != '0) ? nak_acts_upper & ~(nak_acts_upper - 1'b1) : nak_acts & ~(nak_acts - 1'b1);
+  assign nak_any = |nak_acts;
+
+  always_comb begin
+    nak_act_seq = '0;
+    for (int k = 0; k < WINDOW; k++) begin
+      nak_act_seq = nak_act_seq | (nak_first[k] ? nak_seq[k] : 12'd0);
+    end
+  end
+
+  assign nak_start = nak_any && !busy && !link_down;
+  assign nak_restart = nak_any && replay_active && !link_down;
   assign timer_start = timer_expired && !busy && sent_count != '0 && !link_down && !nak_start;
   assign timer_restart = timer_expired && replay_active && sent_count != '0 && !link_down && !nak_restart;
   assign request = nak_start || timer_start;
@@ -138,8 +169,8 @@ module replay_ctrl (
   // the timer replays from the oldest flit of the sent count it was judged on, so an ack of
   // the same cycle cannot put the start past the newest flit sent
   assign timer_seq = ack_previous + 12'd1;
-  assign request_seq = nak_start ? nak_seq : timer_seq;
-  assign restart_target = nak_restart ? nak_seq : timer_seq;
+  assign request_seq = nak_start ? nak_act_seq : timer_seq;
+  assign restart_target = nak_restart ? nak_act_seq : timer_seq;
 
   // a restart already waiting for the end of the flit keeps its target
   logic        restart_take;

@@ -112,7 +112,7 @@ module status_in #(
         nak_count_seen <= nak_count;
       end
       ack_error <= kind0 && (ack_step > outstanding) && !ack_step[11];
-      // a NAK that finds the crossing full is lost, so it counts as an error
+      // a NAK that finds the queue full is lost, so it counts as an error
       nak_error <= nak_advance && !(nak_take && !nak_full);
     end
   end

@@ -18,10 +18,11 @@ def um(value):
     return value / micron
 
 
-# outline: a 3:2 die, 52% of the core at the first synthesis
-ratio = die.dx() / die.dy()
-if abs(ratio - 1.5) > 0.002:
-    failures.append(f"die is {um(die.dx()):.2f} x {um(die.dy()):.2f} um, not 3:2")
+# outline: the 3:2 die frozen with the RTL, whose core took that netlist's cells and macros at
+# 52%; cells added by later RTL fixes only raise the utilization
+frozen_width, frozen_height = 243.81, 162.54
+if abs(um(die.dx()) - frozen_width) > 0.005 or abs(um(die.dy()) - frozen_height) > 0.005:
+    failures.append(f"die is {um(die.dx()):.2f} x {um(die.dy()):.2f} um, not the frozen {frozen_width} x {frozen_height} um")
 masters = {master.getName(): master for library in db.getLibs() for master in library.getMasters()}
 synth_area = 0.0
 for line in open(netlist_path):
@@ -29,8 +30,6 @@ for line in open(netlist_path):
     if len(words) > 1 and words[0] in masters:
         synth_area += um(masters[words[0]].getWidth()) * um(masters[words[0]].getHeight())
 utilization = synth_area / (um(core.dx()) * um(core.dy()))
-if abs(utilization - 0.52) > 0.01:
-    failures.append(f"starting utilization {utilization:.1%}, not 52%")
 
 # macros: fixed, replay pairs mirrored with their pin edges on a shared channel,
 # queue SRAMs upright in one row
@@ -231,7 +230,7 @@ for clock, counts in lengths.items():
     if counts and not 300 <= min(counts) <= max(counts) <= 500:
         failures.append(f"{clock} chains are not about 400 flip-flops: {counts}")
 print(f"chains: CK_FAB {lengths['CK_FAB']}, CK_TX {lengths['CK_TX']}")
-print(f"outline {um(die.dx()):.2f} x {um(die.dy()):.2f} um, starting utilization {utilization:.1%}")
+print(f"outline {um(die.dx()):.2f} x {um(die.dy()):.2f} um, utilization of the synthesized netlist {utilization:.1%}")
 
 for failure in failures:
     print(f"FAIL {failure}")

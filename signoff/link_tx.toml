@@ -81,8 +81,8 @@ reason = "each pin clears its own two-stage reset synchronizer; rst_fab_n also c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_vc_queue.wr_gray", "u_vc_queue.rd_gray", "u_ack_sync.ack_gray", "u_ack_sync.next_gray", "u_nak_sync.write_gray", "u_nak_sync.read_gray"]
-reason = "registered gray pointers and counts, one sync_bit per bit"
+from = ["u_vc_queue.wr_gray", "u_vc_queue.rd_gray", "u_ack_sync.ack_gray", "u_ack_sync.next_gray", "u_nak_sync.write_gray", "u_nak_sync.read_toggle"]
+reason = "registered gray pointers and counts, and the release toggles of the NAK queue rows, one sync_bit per bit"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,7 +117,7 @@ scheme = "qualified"
 from = ["u_nak_sync.nak_rows*"]
 # the netlist may name nak_seq_tx after the nak_seq port
 to = ["u_nak_sync.nak_seq*"]
-reason = "NAK queue rows, read into CK_TX at the row that the synchronized write pointer makes readable"
+reason = "NAK queue rows, read into CK_TX on every edge and offered only once the synchronized write pointer makes them readable"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -116,8 +116,9 @@ module cdc_mailbox_tb;
   // NAK and ack crossings
   logic        nak_take = 1'b0;
   logic [11:0] nak_take_seq = '0;
-  logic        nak_valid;
-  logic [11:0] nak_seq;
+  logic [7:0]       nak_valid;
+  logic [7:0][11:0] nak_seq;
+  logic [7:0]       nak_upper;
   logic [11:0] last_ack = 12'd4095;
   logic [11:0] fab_next_seq;
   logic [11:0] tx_next_seq = '0;
@@ -131,7 +132,8 @@ module cdc_mailbox_tb;
     .clk_tx      (clk_tx),
     .tx_link_rst (tx_link_rst),
     .nak_valid   (nak_valid),
-    .nak_seq     (nak_seq)
+    .nak_seq     (nak_seq),
+    .nak_upper   (nak_upper)
   );
 
   ack_sync u_ack_sync (
@@ -245,10 +247,14 @@ module cdc_mailbox_tb;
   int   worst_nak_cycles = 0;
 
   always @(posedge clk_tx) begin
-    if (running && nak_valid) begin
-      nak_pulses++;
-      nak_seen = nak_seq;
-      nak_order.push_back(nak_seq);
+    for (int k = 0; k < 16; k++) begin
+      int slot;
+      slot = k % 8;
+      if (running && nak_valid[slot] && (nak_upper[slot] == (k < 8))) begin
+        nak_pulses++;
+        nak_seen = nak_seq[slot];
+        nak_order.push_back(nak_seq[slot]);
+      end
     end
   end
 
@@ -278,7 +284,7 @@ module cdc_mailbox_tb;
   initial begin
     if ($test$plusargs("slow_tx")) tx_half_ps = 941;
     // a NAK that comes while another is crossing is dropped
-    if ($test$plusargs("bad_drop")) force u_nak_sync.nak_full = u_nak_sync.write_gray != u_nak_sync.read_gray_fab;
+    if ($test$plusargs("bad_drop")) force u_nak_sync.nak_full = u_nak_sync.write_toggle != u_nak_sync.read_toggle_fab;
     if ($test$plusargs("bad_stall")) force u_mailbox.forward_request = 1'b0;
     rst_fab_n = 1'b0;
     rst_tx_n = 1'b0;

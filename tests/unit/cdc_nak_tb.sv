@@ -12,8 +12,16 @@ module cdc_nak_tb;
 
   always #(FAB_PERIOD / 2) clk_fab = !clk_fab;
 
+  // a rate switch stops CK_TX low for a while; the bound then counts from the first edge after
+  bit  tx_stop = 1'b0;
+  time tx_restart = 0;
+
   always begin
     #(tx_low);
+    if (tx_stop) begin
+      wait (!tx_stop);
+      tx_restart = $time;
+    end
     clk_tx = 1'b1;
     #(tx_high);
     clk_tx = 1'b0;
@@ -23,8 +31,9 @@ module cdc_nak_tb;
   logic        tx_link_rst = 1'b1;
   logic        nak_take = 1'b0;
   logic [11:0] nak_take_seq = '0;
-  logic        nak_valid;
-  logic [11:0] nak_seq;
+  logic [7:0]        nak_valid;
+  logic [7:0][11:0]  nak_seq;
+  logic [7:0]        nak_upper;
 
   // named ports only, so that an added output is left open
   nak_sync u_nak_sync (
@@ -35,7 +44,8 @@ module cdc_nak_tb;
     .clk_tx      (clk_tx),
     .tx_link_rst (tx_link_rst),
     .nak_valid   (nak_valid),
-    .nak_seq     (nak_seq)
+    .nak_seq     (nak_seq),
+    .nak_upper   (nak_upper)
   );
 
   typedef enum int {DUPLICATE, LATE, LOST, WAITING, COUNT} error_kind_t;
@@ -63,8 +73,8 @@ module cdc_nak_tb;
   time         expected_time [$];
   int          expected_group [$];
   int          group = 0;
-  int          group_taken [4][6];
-  int          group_lost [4][6];
+  int          group_taken [5][6];
+  int          group_lost [5][6];
   int          taken = 0;
   int          delivered = 0;
   time         worst = 0;
@@ -80,6 +90,15 @@ module cdc_nak_tb;
     end
   end
 
+  // rows in use as the write side sees them
+  int most_rows = 0;
+
+  always @(posedge clk_fab) begin
+    if ($countones(u_nak_sync.write_toggle ^ u_nak_sync.read_toggle_fab) > most_rows) begin
+      most_rows = $countones(u_nak_sync.write_toggle ^ u_nak_sync.read_toggle_fab);
+    end
+  end
+
   task automatic lose();
     int lost_group;
     lost_group = expected_group.pop_front();
@@ -88,40 +107,57 @@ module cdc_nak_tb;
     void'(expected_time.pop_front());
   endtask
 
-  // the edge that acts on nak_valid sees the value of the cycle before it. a pulse that names a
-  // later NAK shows that the ones ahead of it were lost
+  // the edge that acts on nak_valid sees the value of the cycle before it. the NAKs offered in
+  // one cycle fill the slots marked upper from the lowest, then the others from slot 0, in the
+  // order taken, and a slot that names a later NAK shows that the ones ahead of it were lost
   always @(posedge clk_tx) begin
-    if (nak_valid && !tx_link_rst) begin
-      int match;
-      match = -1;
-      for (int k = 0; k < expected_seq.size(); k++) begin
-        if (match < 0 && expected_seq[k] == (bad_seq ? nak_seq - 12'd1 : nak_seq)) match = k;
-      end
-      if (match < 0) begin
-        fail(DUPLICATE, $sformatf("nak_valid for flit %0d, which no waiting NAK names (duplicate or wrong flit)", nak_seq));
-      end else begin
-        time delay;
-        for (int k = 0; k < match; k++) begin
-          fail(LOST, $sformatf("NAK of flit %0d taken at %0t ps lost, the next nak_valid names flit %0d",
-                               expected_seq[0], expected_time[0], nak_seq));
-          lose();
+    if (!tx_link_rst) begin
+      int order [8];
+      int n;
+      n = 0;
+      for (int slot = 0; slot < 8; slot++) if (nak_upper[slot]) order[n++] = slot;
+      for (int slot = 0; slot < 8; slot++) if (!nak_upper[slot]) order[n++] = slot;
+      for (int k = 0; k < 8; k++) begin
+        int slot;
+        slot = order[k];
+        if (nak_valid[slot] && k > 0 && !nak_valid[order[k - 1]]) begin
+          fail(DUPLICATE, $sformatf("slot %0d offered out of order", slot));
         end
-        delay = $time - expected_time[0];
-        if (delay > worst) worst = delay;
-        if (delay > bound) begin
-          fail(LATE, $sformatf("NAK of flit %0d acted on %0d ps after it was taken, bound %0d ps", nak_seq, delay, bound));
+        if (nak_valid[slot]) begin
+          int match;
+          match = -1;
+          for (int k = 0; k < expected_seq.size(); k++) begin
+            if (match < 0 && expected_seq[k] == (bad_seq ? nak_seq[slot] - 12'd1 : nak_seq[slot])) match = k;
+          end
+          if (match < 0) begin
+            fail(DUPLICATE, $sformatf("slot %0d offers flit %0d, which no waiting NAK names (duplicate or wrong flit)",
+                                      slot, nak_seq[slot]));
+          end else begin
+            time delay;
+            for (int k = 0; k < match; k++) begin
+              fail(LOST, $sformatf("NAK of flit %0d taken at %0t ps lost, the next slot names flit %0d",
+                                   expected_seq[0], expected_time[0], nak_seq[slot]));
+              lose();
+            end
+            delay = $time - ((tx_restart > expected_time[0]) ? tx_restart : expected_time[0]);
+            if (delay > worst) worst = delay;
+            if (delay > bound) begin
+              fail(LATE, $sformatf("NAK of flit %0d acted on %0d ps after it was taken, bound %0d ps",
+                                   nak_seq[slot], delay, bound));
+            end
+            void'(expected_seq.pop_front());
+            void'(expected_time.pop_front());
+            void'(expected_group.pop_front());
+          end
+          delivered++;
         end
-        void'(expected_seq.pop_front());
-        void'(expected_time.pop_front());
-        void'(expected_group.pop_front());
       end
-      delivered++;
     end
   end
 
   // a NAK still waiting well past the bound is lost
   always @(posedge clk_tx) begin
-    if (expected_time.size() > 0 && $time - expected_time[0] > bound + 4 * (tx_high + tx_low)) begin
+    if (expected_time.size() > 0 && !tx_stop && $time - ((tx_restart > expected_time[0]) ? tx_restart : expected_time[0]) > bound + 4 * (tx_high + tx_low)) begin
       fail(LOST, $sformatf("NAK of flit %0d taken at %0t ps never came out", expected_seq[0], expected_time[0]));
       lose();
     end
@@ -139,9 +175,9 @@ module cdc_nak_tb;
     end
   endtask
 
-  // groups are counted by size (1, 2, 3 or 8) and spacing
+  // groups are counted by size (1, 2, 3, 8 or 24) and spacing
   task automatic take_group(input int count, input int spacing);
-    group = 8 * ((count == 8) ? 3 : count - 1) + spacing;
+    group = 8 * ((count == 24) ? 4 : (count == 8) ? 3 : count - 1) + spacing;
     for (int k = 0; k < count; k++) begin
       nak_take <= 1'b1;
       nak_take_seq <= 12'(serial * 1103);
@@ -197,24 +233,39 @@ module cdc_nak_tb;
       end
     end
 
-    // burst on consecutive CK_FAB cycles, where CK_TX is the faster clock
-    if (rate == "FULL") begin
-      for (int phase = 0; phase < 17; phase++) begin
-        take_group(8, 1);
-        settle(phase);
-      end
+    // bursts on consecutive CK_FAB cycles, at both rates
+    for (int phase = 0; phase < 17; phase++) begin
+      take_group(8, 1);
+      settle(phase);
+      take_group(24, 1);
+      settle(phase);
+    end
+
+    // bursts across a CK_TX stop of 12 ns, longer than the gap of a rate switch
+    for (int phase = 0; phase < 17; phase++) begin
+      fork
+        take_group(24, 1);
+        begin
+          repeat (4 + phase) @(posedge clk_fab);
+          tx_stop = 1'b1;
+          #12000;
+          tx_stop = 1'b0;
+        end
+      join
+      settle(phase);
     end
 
     repeat (20) @(posedge clk_fab);
-    for (int size = 0; size < 4; size++) begin
+    for (int size = 0; size < 5; size++) begin
       for (int spacing = 1; spacing <= 5; spacing++) begin
         if (group_taken[size][spacing] > 0) begin
-          $display("groups of %0d, %0d CK_FAB cycles apart: %0d NAKs taken, %0d lost", (size == 3) ? 8 : size + 1,
+          $display("groups of %0d, %0d CK_FAB cycles apart: %0d NAKs taken, %0d lost", (size == 4) ? 24 : (size == 3) ? 8 : size + 1,
                    spacing, group_taken[size][spacing], group_lost[size][spacing]);
         end
       end
     end
-    $display("%s: %0d NAKs taken, %0d delivered, worst %0d ps, bound %0d ps", rate, taken, delivered, worst, bound);
+    $display("%s: %0d NAKs taken, %0d delivered, worst %0d ps, bound %0d ps, at most %0d rows in use", rate, taken,
+             delivered, worst, bound, most_rows);
     if (delivered != taken) fail(COUNT, $sformatf("%0d NAKs taken but %0d delivered", taken, delivered));
     for (int kind = 0; kind < 5; kind++) begin
       if (kind_errors[kind] > 0) $display("%0d %s", kind_errors[kind], kind_names[kind]);

@@ -1,6 +1,6 @@
 #!/bin/bash
-# replay range, NAK crossing and reset benches. Every bench also runs with a wrong checker input,
-# which must print FAIL.
+# replay range, NAK crossing, reset and NAK burst benches. Every bench also runs with a wrong
+# checker input, which must print FAIL.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -71,5 +71,18 @@ build reset_pulse -s reset_pulse_tb tests/unit/reset_pulse_tb.sv $rtl/*.sv model
   run reset_pulse PASS
   run reset_pulse FAIL +quick +bad_quiet
 }
+
+for vcs in 5 16; do
+  build nak_burst_$vcs -s nak_burst_tb -P nak_burst_tb.NUM_VC=$vcs tests/unit/nak_burst_tb.sv $rtl/*.sv \
+    models/*.sv $kit_cells &&
+  {
+    run nak_burst_$vcs PASS +copies=1
+    run nak_burst_$vcs PASS +copies=9
+    run nak_burst_$vcs PASS +copies=14
+    run nak_burst_$vcs PASS +copies=9 +switch
+    run nak_burst_$vcs FAIL +copies=1 +bad_restart
+    run nak_burst_$vcs FAIL +copies=9 +bad_restart
+  }
+done
 
 exit $status

@@ -135,7 +135,7 @@ module tx_pipeline_tb #(
     .out_word(out_word), .out_valid(out_valid), .out_index(out_index));
 
   replay_ctrl u_replay_ctrl (
-    .clk(clk_tx), .rst(rst), .ack_seq(ack_seq), .nak_valid(nak_valid), .nak_seq(nak_seq),
+    .clk(clk_tx), .rst(rst), .ack_seq(ack_seq), .nak_valid({7'd0, nak_valid}), .nak_seq({84'd0, nak_seq}), .nak_upper(8'hFF),
     .replay_timeout(16'(timeout)), .replay_limit(4'(limit)), .tx_hold(tx_hold), .tx_next_seq(tx_next_seq),
     .crc_valid(crc_valid), .crc_index(crc_index), .crc_data(crc_data), .crc_seq(crc_seq),
     .out_valid(out_valid), .out_index(out_index),
