@@ -897,9 +897,9 @@ together, and one VC alone falls short (table below).
 The figures come from the whole-top unit bench (run record "One VC alone").
 At that rate the loop from the read of a row to its rewrite takes about 12.7
 CK_TX cycles (8 rows at 0.63 words a cycle), so an 8-word partition lets a lone VC reach only 72.3% of
-full rate. Several VCs together reach full rate at 16 VCs in the pipeline
-bench. The whole-top bench reaches 346 Gb/s there, which is not explained
-(README, Known weaknesses).
+full rate. Several VCs together reach full rate at any ``NUM_VC`` when the
+sender offers their words in turn. At 9 to 16 VCs a run of words of one VC
+moves at the rate of one VC alone.
 
 SRAM hold
 ^^^^^^^^^

@@ -128,10 +128,26 @@ The pipeline bench reached 476.0 Gb/s with 2, 8 and 16 VCs offered
 did not. It gave 344.1 Gb/s with 2 VCs (500 words each), 346.3 Gb/s with 8
 and 346.4 Gb/s with 16 (100 words each), while its ``top_stream`` test
 reaches full rate with 8 VCs at ``NUM_VC`` 8. That bench's fabric stream
-keeps a word on one VC until that VC is ready, in a fixed round robin, which
-may serialize the VCs. The cause was not traced, so the statement that
-several VCs together reach full rate at any ``NUM_VC`` holds in the pipeline
-bench only.
+keeps a word on one VC until that VC is ready, in a fixed round robin.
+
+The whole-top bench at ``NUM_VC`` 16 with ``+vcs=65535`` was run again on the
+RTL of commit 43657b5 (100 words each, 4,000 cycles). It gave 346.7 Gb/s
+(629 data flits, 487 of them not full). Its sender waited on a VC that was
+not ready in 797 of the 2,360 CK_FAB cycles from the first word taken to the
+last, and over CK_FAB cycles 300 to 2,300 the arbiter was free to grant and
+found no VC to serve in 573 of 2,125 CK_TX cycles. The queues therefore ran
+empty behind the one VC that the sender held, and the figure belongs to that
+bench's traffic. Why that VC was not ready was not traced further.
+
+The Plan's statement on several VCs (section VC count) rests on port-level
+runs at ``NUM_VC`` 16 with ``CREDIT_LIMIT`` 4095 for each VC, a partner that
+acknowledges each flit within 20 CK_TX cycles and frees slots within 10, and
+a word offered on every CK_FAB cycle. With all 16 VCs fed, over 10,000 flits,
+or with 2 or 3 VCs fed, over 5,000 flits, and the words of the VCs offered in
+turn, they carried 476.0 Gb/s with no idle and no partly filled flit. A
+sender that holds each word and picks its VC at random sends runs of words of
+one VC, and those runs carried 459.6 Gb/s with 2 VCs and 473.7 Gb/s with 3.
+These runs are not among this repository's benches.
 
 Not run
 -------

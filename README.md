@@ -497,9 +497,9 @@ Found by the project's own runs, probes and review, and not yet mended:
   loop from the read of a row to its rewrite, so one VC alone carries
   344.1 Gb/s, 72.3% of full rate, at `NUM_VC` 9, 12 and 16 in the whole-top
   bench (runs/one_vc_throughput.rst, `tests/unit/run_one_vc.sh`), and full
-  rate at 5 and 8. Several VCs together reach full rate at `NUM_VC` 16 in the
-  pipeline bench, but only 346 Gb/s in the whole-top bench, for a reason
-  not yet traced.
+  rate at 5 and 8. Several VCs together reach full rate at any `NUM_VC` when
+  the sender offers their words in turn. At 9 to 16 VCs a run of words of
+  one VC moves at the rate of one VC alone.
 - Under Verilator the kit's Verilog model of DFFASRHQNx1 lets the second
   stage of the rate synchronizers take the first stage's new value on the
   same edge. A bench built on the kit's cell models then starts CK_TX one
