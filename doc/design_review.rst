@@ -13,7 +13,9 @@ the trace of a hold loss on the ECO database, and rows P-1 to P-3 from a
 review of the power recovery plan (run record "Power recovery"), which
 worked cases through it against the requirements and the plan, and rows
 S-1 to S-7 from simulation of release 1.3 at its ports and a reading of its
-checks (run record "Replay, NAK and reset faults"). Test names are runs of the testbench unless
+checks (run record "Replay, NAK and reset faults"), and row S-8 from
+simulation of release 1.5 at its ports (run record "NAK bursts at half
+rate"). Test names are runs of the testbench unless
 marked otherwise. A run marked as passing passes on the RTL at ``NUM_VC`` =
 4, 5 and 8 and in the sign-off bench of the release 1.1 run (commit
 1e3356b). Figures from the clock-tree trial rest on placement parasitics and
@@ -611,8 +613,8 @@ the typical-only SRAM views, so they are estimates.
      - major
      - A NAK taken while another NAK crosses to CK_TX is neither passed on
        nor counted, so a restart of a replay can be lost.
-     - ``nak_sync`` queues 8 NAKs with Gray-coded pointers. A NAK that finds
-       the queue full counts in ``NAK_ERRORS``.
+     - ``nak_sync`` queues every NAK in order (row S-8 for its size). A NAK
+       that finds the queue full counts in ``NAK_ERRORS``.
      - unit benches ``cdc_nak`` and ``fab_status``
      - closed
    * - S-3
@@ -652,4 +654,15 @@ the typical-only SRAM views, so they are estimates.
        limits, SRAM pins included in the skew.
      - ``tests/test_clock_limits.py``; ``make signoff`` steps
        ``eco_clock_table`` and ``clock_table``
+     - closed
+   * - S-8
+     - major
+     - At half rate, or while a rate switch stops CK_TX, NAKs on consecutive
+       CK_FAB cycles wait one CK_TX cycle each behind the ones before, and
+       the ninth finds the queue full and is dropped, so the restart of a
+       replay comes late or never.
+     - ``nak_sync`` holds 32 NAKs and offers every waiting one, up to 8, in
+       one CK_TX cycle. ``replay_ctrl`` acts on the oldest that starts or
+       restarts a replay.
+     - unit benches ``nak_burst`` and ``cdc_nak``
      - closed

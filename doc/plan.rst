@@ -90,9 +90,10 @@ Units
        CK_FAB cycle
    * - ``nak_sync``
      - both
-     - queue of 32 NAKed flits with a Gray-coded write pointer and a
-       release toggle for each row. Up to 8 waiting flits are registered on
-       CK_TX each cycle and reach ``replay_ctrl`` together, oldest first.
+     - queue of 32 NAKed flits in 8 banks, with a Gray-coded write pointer
+       and a release toggle for each row. Up to 8 waiting flits, one from
+       each bank, are registered on CK_TX each cycle and reach
+       ``replay_ctrl`` together, with the older banks marked.
    * - ``mailbox``
      - both
      - toggle-handshake crossings of held values (registers and credit

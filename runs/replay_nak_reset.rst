@@ -26,7 +26,8 @@ first flit, whose row is not rewritten before it ends.
 about five CK_FAB cycles of the one before was neither passed on nor counted.
 It is now a queue of 8 NAKed flits with Gray-coded pointers. Every NAK reaches
 ``replay_ctrl`` in order, and one that finds the queue full is counted in
-``NAK_ERRORS``.
+``NAK_ERRORS``. Release 1.6 enlarged it to 32 NAKs offered up to 8 at a time
+(run record "NAK bursts at half rate").
 
 A ``rst_fab_n`` pulse between two CK_TX edges reached the CK_TX side only
 after the capture flop had been released and the pulse had passed two
