@@ -124,12 +124,25 @@ module nak_sync #(
     end
   end
 
-  // banks from the read pointer's bank upward hold the older rows
-  always_comb begin
+  // a bank's row is readable once the write pointer has passed it. the index one past each
+  // bank's row is registered, so a bank is valid on one subtraction from the synchronized pointer.
+  logic [WINDOW-1:0][ADDRW:0] bank_end;
+  logic [WINDOW-1:0]          bank_waiting;
+
+  always_ff @(posedge clk_tx) begin
     for (int b = 0; b < WINDOW; b++) begin
       logic [BANKW-1:0] offset;
-      offset = BANKW'(b) - read_ptr[BANKW-1:0];
-      nak_valid[b] = (ADDRW + 1)'(offset) < take;
+      offset = BANKW'(b) - first_bank;
+      bank_end[b] <= read_next + (ADDRW + 1)'(offset) + 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < WINDOW; b++) begin
+      logic [ADDRW:0] ahead;
+      ahead = write_ptr_tx - bank_end[b];
+      bank_waiting[b] = !ahead[ADDRW];
+      nak_valid[b] = bank_waiting[b] && !tx_link_rst;
     end
   end
 

@@ -64,6 +64,7 @@ module replay_ctrl #(
 
   // acks
   logic [11:0] ack_previous;
+  logic [11:0] oldest_previous;
   logic        ack_advanced;
   logic [11:0] sent_span;
   logic [11:0] sent_count;
@@ -81,9 +82,11 @@ module replay_ctrl #(
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_previous <= 12'hFFF;
+      oldest_previous <= '0;
       sent_count <= '0;
     end else begin
       ack_previous <= ack_seq;
+      oldest_previous <= oldest_unacked;
       sent_count <= sent_span[11] ? 12'd0 : sent_span;
     end
   end
@@ -135,17 +138,34 @@ module replay_ctrl #(
   logic [WINDOW-1:0] nak_first;
   logic              nak_any;
   logic [11:0]       nak_act_seq;
-  logic [11:0]       nak_base_n;
-  logic [11:0]       nak_span;
+  logic              sent_any;
+  logic              sent_wrap;
+  logic              replayed_any;
+  logic              replayed_wrap;
 
-  // outside a replay a NAK must name a sent flit, during one a flit already sent again. each
-  // range is checked as one add, seq - ack - 1 = seq + ~ack and seq - first = seq + ~first + 1
-  assign nak_base_n = replay_active ? ~replay_first : ~ack_previous;
-  assign nak_span = replay_active ? replayed_count : sent_count;
+  // outside a replay a NAK must name a sent flit (oldest_previous to newest_sent), during one a
+  // flit already sent again (replay_first to read_flit - 1). each range is checked with two
+  // comparisons rather than a subtraction, to keep the carry chain off the clock gate enables.
+  assign sent_any = sent_count != '0;
+  assign sent_wrap = oldest_previous > newest_sent;
+  assign replayed_any = replayed_count != '0;
+  assign replayed_wrap = replay_first >= read_flit;
 
   always_comb begin
     for (int k = 0; k < WINDOW; k++) begin
-      nak_acts[k] = nak_valid[k] && (nak_seq[k] + nak_base_n + 12'(replay_active)) < nak_span;
+      logic above_oldest;
+      logic below_newest;
+      logic above_first;
+      logic below_read;
+      logic in_sent;
+      logic in_replayed;
+      above_oldest = nak_seq[k] >= oldest_previous;
+      below_newest = nak_seq[k] <= newest_sent;
+      above_first = nak_seq[k] >= replay_first;
+      below_read = nak_seq[k] < read_flit;
+      in_sent = sent_any && (sent_wrap ? above_oldest || below_newest : above_oldest && below_newest);
+      in_replayed = replayed_any && (replayed_wrap ? above_first || below_read : above_first && below_read);
+      nak_acts[k] = nak_valid[k] && (replay_active ? in_replayed : in_sent);
     end
   end
 
@@ -168,7 +188,7 @@ module replay_ctrl #(
   assign restart = nak_restart || timer_restart;
   // the timer replays from the oldest flit of the sent count it was judged on, so an ack of
   // the same cycle cannot put the start past the newest flit sent
-  assign timer_seq = ack_previous + 12'd1;
+  assign timer_seq = oldest_previous;
   assign request_seq = nak_start ? nak_act_seq : timer_seq;
   assign restart_target = nak_restart ? nak_act_seq : timer_seq;
 
