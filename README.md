@@ -511,10 +511,12 @@ Found by the project's own runs, probes and review, and not yet mended:
   a flip-flop that takes data from the other side can take the value that
   the same `ck_scan` edge launches. The Interface specification (section
   Scan) lists the flip-flops that a test must mask.
-- The NAK queue holds 8 NAKs. At half rate, or while a rate switch stops
-  CK_TX, NAKs on consecutive CK_FAB cycles can fill it, and a NAK that
-  finds it full is dropped and counted in `NAK_ERRORS`. The unit bench
-  `cdc_nak` sends at most three NAKs in a row at half rate.
+- The NAK queue holds 32 NAKs, which a NAK on every CK_FAB cycle does not
+  fill at either rate or through a rate switch (Plan, section NAK queue).
+  It fills if CK_TX stops for about 20 ns or more outside a rate switch, and
+  a NAK that then finds it full is dropped and counted in `NAK_ERRORS`. The
+  rate switch gap behind that size is an estimate, and no bench stops CK_TX
+  for longer than 12 ns.
 - No bench sends the NAK case of the Interface specification end to end
   at the top level. The replay and reset rules are held by unit benches
   (runs/replay_nak_reset.rst), which run in Icarus only.
