@@ -9,11 +9,12 @@ check_constraints
 # a buffer at every port pin, before any parasitics are estimated
 buffer_ports_at_pins
 
-# north port registers beside their ports
-# A register that drives a north output through buffers or inverters alone, and sits more
-# than 40 um from that port's buffer, moves with those cells to the buffer's site, and the
-# legalizer below spreads them. The asynchronous clear of tx_valid, shared with registers at
-# the south edge, had pulled it 105 um from its port, where it missed the port budget by 16 ps.
+# cleared north port registers beside their ports
+# A register with an asynchronous clear that drives a north output through buffers or
+# inverters alone, and sits more than 40 um from that port's buffer, moves with those cells
+# to the buffer's site, and the legalizer below spreads them. The clear net, shared with
+# registers at the south edge, had pulled tx_valid 105 um from its port, where it missed the
+# port budget by 16 ps. The tx_data registers have no clear and stay by their sources.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
@@ -45,7 +46,7 @@ foreach bterm [$block getBTerms] {
     lappend chain $inst
     set net [[lindex $inputs 0] getNet]
   }
-  if {$register eq "" || [llength $chain] == 0} {
+  if {$register eq "" || [llength $chain] == 0 || [$register findITerm RESETN] eq "NULL"} {
     continue
   }
   lassign [[lindex $chain 0] getLocation] port_x port_y
