@@ -24,7 +24,14 @@ file mkdir $check_dir
 set tolerance 3.0
 
 # sampled ports and their clocks
+# The first CK_TX chain follows the CK_FAB chains, whose count the interface constraints set.
 set tx_clock [dict get {full CK_TXF half CK_TXH shift CK_SCAN} $mode]
+set interfaces [open constraints/interfaces.sdc]
+if {![regexp {set fabric_chains (\d+)} [read $interfaces] -> fabric_chains]} {
+  error "constraints/interfaces.sdc sets no fabric_chains"
+}
+close $interfaces
+set tx_scan_in "scan_in\[$fabric_chains\]"
 if {$mode eq "shift"} {
   set samples {
     {input {scan_in[0]} CK_SCAN} {input {scan_in[17]} CK_SCAN} {input {fab_in_data[0]} CK_SCAN}
@@ -37,7 +44,7 @@ if {$mode eq "shift"} {
     {input {fab_in_data[0]} CK_FAB} {input {fab_in_data[511]} CK_FAB} {input fab_in_valid CK_FAB} \
     {input {fab_in_vc[3]} CK_FAB} {input fab_in_cfg CK_FAB} {input {st_data[0]} CK_FAB} \
     {input st_valid CK_FAB} {input {scan_in[0]} CK_FAB} \
-    [list input {scan_in[4]} $tx_clock] [list input {scan_in[17]} $tx_clock] \
+    [list input $tx_scan_in $tx_clock] [list input {scan_in[17]} $tx_clock] \
     [list output {tx_data[0]} $tx_clock] [list output {tx_data[511]} $tx_clock] \
     [list output tx_valid $tx_clock] [list output {scan_out[17]} $tx_clock] \
     {output {fab_in_ready[0]} CK_FAB} {output fab_in_cfg_ready CK_FAB} {output cfg_rsp_valid CK_FAB} \

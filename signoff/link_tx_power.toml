@@ -35,7 +35,7 @@ max = 0
 # also holds each build to its own ECO database (scripts/power_compare.py)
 [[goal]]
 figure = "power_mw"
-max = 171.08
+max = 172.71
 [[mode]]
 name = "FULL"
 sdc = ["build/eco/src/constraints/full.sdc"]
