@@ -386,3 +386,28 @@ that check.
      - 0 after the detailed route; sign-off's routing, drc and lvs passed
      - 54,531 placed
      - 8,200 cells and 13,483 macros
+   * - release 1.6 run, first attempt, fresh clone on an empty build folder
+       (release_1_6)
+     - 43657b5
+     - synthesis to the tree stage; stopped on the NAK path into the
+       clock gate enables
+     - -121.6 (tree stage)
+     - -686.6
+     -
+     -
+     -
+     - 57,935 placed
+     - 7,094 cells at synthesis
+   * - release 1.6 run, ``make signoff`` on a fresh clone and an empty
+       build folder (release_1_6, release_1_6_signoff.txt)
+     - c6cfc9e to the global route, then 36f68f7; sign-off run 75fbf22
+     - tree stage, route, ECO rounds, clock mux ECO, power recovery,
+       sign-off: ``SIGNOFF FAIL`` on equiv, goals and record at 36f68f7;
+       the sign-off run at 75fbf22 is in release_1_6_signoff.txt
+     - +5.01 (sign-off, extracted, every mode)
+     - 0
+     - +5.22 (sign-off)
+     - 0
+     - 0 after the detailed route; sign-off's routing, drc and lvs passed
+     - 58,955 placed
+     - 8,773 cells and 13,483 macros

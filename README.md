@@ -8,18 +8,36 @@ partner acknowledges it, and sends one 512-bit word per CK_TX cycle to the PHY.
 It is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros, in three
 modes (FULL, HALF, SHIFT) on one database.
 
-![routed layout](runs/release_1_5_routed.png)
+![routed layout](runs/release_1_6_routed.png)
 
-The picture is the routed layout of release 1.5 (243.81 x 162.54 um), drawn
-from the GDS of the release 1.5 run's recovered database by
+The picture is the routed layout of release 1.6 (243.81 x 162.54 um), drawn
+from the GDS of the release 1.6 run's recovered database by
 `make power-routed-picture`: M2 grey, M3 light blue, M4 green, M5 orange, M6
 red, M7 purple, and the M8 and M9 straps as dark outlines. The eight replay
 SRAMs fill the middle band and the eight queue register files the south
-row. runs/release_1_4_routed.png is the layout of release 1.4,
+row. runs/release_1_5_routed.png is the layout of release 1.5,
+runs/release_1_4_routed.png the layout of release 1.4,
 runs/release_1_2_routed.png the layout of releases 1.2 and 1.3,
 runs/routed.png the release 1.1 layout, runs/clock_mux_eco.png the
 site of the CK_TX mux after the ECO, and runs/placed.png the placed design
 with the flip-flops coloured by unit.
+
+Release 1.6 is laid out and not signed off. Its RTL mends a fault of
+release 1.5 at its ports (run record "NAK bursts at half rate"): at half
+rate, or while a rate switch stops CK_TX, NAKs on consecutive CK_FAB cycles
+waited one CK_TX cycle each, and the ninth was dropped, so the restart of a
+replay came late or never. The NAK queue now holds 32 NAKs and offers up to
+8 in one CK_TX cycle. The unit benches `nak_burst` and `cdc_nak` fail on the
+release 1.5 RTL and pass on it. `make signoff` of 36f68f7 from a fresh
+clone on an empty build folder (the clone was fast-forwarded from c6cfc9e
+after the global route, runs/release_1_6.rst) met setup (+5.01 ps) and hold
+(+5.22 ps) in every mode and corner, slew, clocks, IR, DRC and LVS on its
+recovered database. Four misses stand in signoff/pending: CK_TX insertion
+at SS is 354.1 ps in FULL and 356.8 ps in HALF against 350 ps, the
+equivalence proof leaves 166 CRC and FEC registers undecided, the leakage
+saving at SS is 28.6% against 30%, and the ECO database's output setup is
+-2.77 ps at `tx_data[179]` before the power recovery mends it. The
+sign-off run at 75fbf22 is in section Release 1.6 targets.
 
 Release 1.5 is signed off. It is the RTL of release 1.4, which mends four
 faults of release 1.3 at its ports (run record "Replay, NAK and reset
@@ -93,13 +111,18 @@ How the design got there:
   again (runs/release_1_4.rst). It is not signed off.
 - Release 1.5 lays the same RTL out with the trunk buffers of the CK_TX
   tree moved toward their loads (runs/release_1_5.rst), and is signed off.
+- Release 1.6 mends the NAK queue (runs/nak_burst.rst) and lays it out
+  again (runs/release_1_6.rst). It is not signed off.
 
 ## RTL freeze
 
 The RTL was frozen at commit f34d972 (its last RTL change is ab75dbb), and
 releases 1.0 to 1.3 are built from it. Release 1.4 changes it at commits
 4c19458 and 3ee4310, for the failing unit benches of the run record
-"Replay, NAK and reset faults". The
+"Replay, NAK and reset faults", and release 1.6 at commits 43657b5 and
+c6cfc9e, for those of the run record "NAK bursts at half rate". The
+outline stays the frozen one, and the release 1.6 netlist fills 53.2% of
+its core. The
 second pass met every functional, logic and timing check on it but one
 SHIFT hold path, which is a matter of layout. At the first synthesis of the
 frozen RTL the netlist has 47,971 standard cells with 6,699.3 um2 of cell
@@ -160,6 +183,27 @@ the release 1.5 run's recovered database:
 | Static IR drop per rail | 2.5% or less | 2.10% VDD, 2.28% VSS (16.0 mV) | yes |
 | SLVT share of cells | 32% or less | 2.8% of 54,531 cells | yes |
 
+## Release 1.6 targets
+
+Release 1.6's figures come from the `make signoff` of 36f68f7 on its
+recovered database (runs/release_1_6.rst) and from the sign-off run at
+75fbf22 on the same database (runs/release_1_6_signoff.txt):
+
+| Target | Required | Release 1.6 | Met |
+|---|---|---|---|
+| Setup at SS, routed | met | +5.01 ps worst over FULL, HALF and SHIFT | yes |
+| Hold at FF, routed | met | +5.22 ps worst | yes |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 354.1 ps FULL, 356.8 ps HALF (`make power-clocks`) | no, signoff/pending |
+| CK_FAB insertion delay at SS | 350 ps or less | 218.5 ps | yes |
+| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 69.3 ps, CK_FAB 47.1 ps | yes |
+| Standard-cell leakage at SS | 30% below the ECO database on the same build | 0.6313 mW against 0.8838 mW, 28.6% below | no, signoff/pending |
+| Power at TT under the workload | below the ECO database on the same build | 172.36 mW against 172.71 mW | yes |
+| SLVT share of cells | 32% or less | 3.5% of 58,955 cells | yes |
+| Equivalence of the routed netlist | proved | outputs, clocks, resets and macro inputs proved; 166 of 8,289 register next states undecided | no, signoff/pending |
+| Payload throughput, full and half rate | 476 and 238 Gb/s | 476.09 and 238.04 Gb/s | yes |
+| NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 8.89 cycles worst (bench `nak_latency`); restart within 7 to 9 edges after 9 and 14 late copies at half rate (unit bench `nak_burst`) | yes |
+| Starting utilization in the frozen outline | 52% at RTL freeze | 53.2% with the release 1.6 netlist | outline kept |
+
 In release 1.3 the worst setup endpoint at SS in FULL is a CRC register
 (+5.05 ps), where the leakage round stopped at its +5 ps floor. In release
 1.2 it was the `tx_data[178]` output budget (+4.6 ps), which lost about
@@ -201,6 +245,7 @@ the patch in eco/ applied.
 | 1.3 | 7599bdf | as release 1.2 | runs/power_recovery.rst |
 | 1.4, not signed off | e4e66f3 | 3ee4310 + eco/ patch | runs/release_1_4.rst |
 | 1.5 | 3235f18 | 3ee4310 + eco/ patch | runs/release_1_5.rst |
+| 1.6, not signed off | 75fbf22 | c6cfc9e + eco/ patch | runs/release_1_6.rst |
 
 ## Release 1.3
 
@@ -488,6 +533,18 @@ Found by the project's own runs, probes and review, and not yet mended:
   run): `wr_gray` kept through the CK_FAB link reset, and two phases of the
   mailbox handshake. No port or register shows them (Plan, section on the
   testbench).
+- Two more survive the sign-off bench from release 1.6: the test of a NAK
+  against the flits already sent again in a replay, stuck at 0 and
+  inverted. The sign-off bench sends no NAK during a replay at the top. The
+  unit bench `nak_burst` fails on each, applied by hand to a copy of the RTL
+  (runs/release_1_6.rst, Mutants), but it is not one of the sign-off
+  command's benches.
+- Release 1.6 misses CK_TX insertion at SS (354.1 and 356.8 ps against
+  350 ps), the leakage saving at SS (28.6% against 30%) and a full
+  equivalence proof (166 CRC and FEC registers undecided), and its ECO
+  database misses one output budget by 2.77 ps before the power recovery
+  (signoff/pending). The cause of the insertion rise over release 1.5
+  (322.0 and 327.6 ps) was not traced.
 - `CREDIT_ERRORS` counts one VC's returns that cross to CK_TX in one
   mailbox transfer as one event, as the Interface specification states.
   The bench's lower bound merges returns greedily and is not proved to be
