@@ -127,8 +127,15 @@ databases and the records that run them (CK_TX insertion), ``eco_measure``
 which sampled ``scan_in[4]`` as a CK_TX chain port. Commit 75fbf22 bounds
 the power by this build's ECO database, lists the misses in
 signoff/pending, and has the views check take its CK_TX chain port from
-the constraints. The sign-off run at that commit is in section Sign-off run
-below.
+the constraints.
+
+``signoff run signoff/link_tx_power.toml --record -j 8`` at 75fbf22 on the
+same database then read ``SIGNOFF OPEN link_tx-power (not signed off): 28
+passed; open: equiv`` (runs/release_1_6_signoff.txt) and wrote the
+configuration's rows of runs/signoff.csv. Its equivalence proof again left
+the same 166 registers undecided, after 1,642 s. ``make power-views`` at
+that commit, on the views that ``make signoff`` had written, passed its
+check in every mode and corner.
 
 Mutants
 -------

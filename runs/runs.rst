@@ -402,8 +402,8 @@ that check.
        build folder (release_1_6, release_1_6_signoff.txt)
      - c6cfc9e to the global route, then 36f68f7; sign-off run 75fbf22
      - tree stage, route, ECO rounds, clock mux ECO, power recovery,
-       sign-off: ``SIGNOFF FAIL`` on equiv, goals and record at 36f68f7;
-       the sign-off run at 75fbf22 is in release_1_6_signoff.txt
+       sign-off: ``SIGNOFF FAIL`` on equiv, goals and record at 36f68f7,
+       ``SIGNOFF OPEN``, 28 passed, equiv open, at 75fbf22
      - +5.01 (sign-off, extracted, every mode)
      - 0
      - +5.22 (sign-off)

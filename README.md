@@ -36,8 +36,9 @@ recovered database. Four misses stand in signoff/pending: CK_TX insertion
 at SS is 354.1 ps in FULL and 356.8 ps in HALF against 350 ps, the
 equivalence proof leaves 166 CRC and FEC registers undecided, the leakage
 saving at SS is 28.6% against 30%, and the ECO database's output setup is
--2.77 ps at `tx_data[179]` before the power recovery mends it. The
-sign-off run at 75fbf22 is in section Release 1.6 targets.
+-2.77 ps at `tx_data[179]` before the power recovery mends it. A sign-off
+run at 75fbf22 read `SIGNOFF OPEN link_tx-power (not signed off): 28
+passed; open: equiv` (runs/release_1_6_signoff.txt).
 
 Release 1.5 is signed off. It is the RTL of release 1.4, which mends four
 faults of release 1.3 at its ports (run record "Replay, NAK and reset
