@@ -190,7 +190,12 @@ The ECO has its own sign-off configuration with the same locked limits. Its
 pins, pin order, outline, placement and the clock tree. Under ``except`` it
 lists the removed AO222, the four new cells and the two root buffers of
 ``clk_tx`` that see the NAND3 as their new driver. Fill cells are not part of
-the placement check. ``files.synth`` is a synthesis of the patched RTL
-(``make eco-synth``), so that equivalence covers the change. A goal bounds
+the placement check. ``files.synth`` is the synthesized netlist that the
+release layout was built from: the NAND2 and NAND3 compute the AO222's
+function, so equivalence proves the change against it, and the ``rtl`` check
+compares the layout with the patched RTL. A synthesis of the patched RTL
+(``make eco-synth``) maps the CRC-64 and FEC XOR trees otherwise, and on the
+release 1.6 build equivalence against it left 166 of their registers
+undecided. A goal bounds
 ``nets_rerouted`` at 250: the ten nets above, plus an allowance for the clock
 trunks and neighbours that the router takes up on a routed database.

@@ -81,6 +81,12 @@ ECO_SCAN_NAND ?= NAND2x1_ASAP7_75t_SL
 ECO_MUX_NAND ?= NAND3x1_ASAP7_75t_SL
 # instance:master of a ck_txf root buffer to resize in place, or empty
 ECO_ROOT_SWAP ?=
+# Stall clock gates that take their SLVT twin in place: those whose subtrees held the CK_TX
+# sinks within 12 ps of the latest at SS in FULL and HALF on the release 1.6 build, where
+# the swap takes 12.0 ps off the latest sink in both rates (runs/release_1_7.rst, Stall
+# gate study).
+ECO_GATE_SWAPS ?= u_align_gate_leaf_0 u_align_gate_leaf_3 u_align_gate_leaf_5 u_align_gate_leaf_6 \
+  u_frame_gate_leaf_2 u_frame_gate_leaf_3 u_frame_gate_leaf_5
 ECO_MASTERS = $(ECO_FULL_NAND) $(ECO_HALF_NAND) $(ECO_SCAN_NAND) $(ECO_MUX_NAND) $(ECO_ROOT_SWAP)
 ECO_ODB = $(ECO_BUILD)/eco_clock_mux.odb
 ECO_FINAL_DIR = $(ECO_BUILD)/final
@@ -95,13 +101,13 @@ $(ECO_BUILD)/stamps/eco_clock_mux $(ECO_ODB): private FLOW_CORES = $(ECO_ROUTE_C
 
 $(ECO_BUILD)/stamps/eco_clock_mux: $(FINAL_ODB) flow/eco_clock_mux.tcl flow/load.tcl flow/config.mk FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(ECO_MASTERS) $(FLOW_CORES)'; } | sha256sum >$@.new
+	@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(ECO_MASTERS) $(ECO_GATE_SWAPS) $(FLOW_CORES)'; } | sha256sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_ODB): $(ECO_BUILD)/stamps/eco_clock_mux
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_mux.tcl RUN_LOG_NAME_STEM=eco_clock_mux \
 	  ECO_FULL_NAND=$(ECO_FULL_NAND) ECO_HALF_NAND=$(ECO_HALF_NAND) ECO_SCAN_NAND=$(ECO_SCAN_NAND) \
-	  ECO_MUX_NAND=$(ECO_MUX_NAND) ECO_ROOT_SWAP='$(ECO_ROOT_SWAP)' FLOW_INPUT=$(CURDIR)/$(FINAL_ODB) FLOW_OUTPUT=$(CURDIR)/$@
+	  ECO_MUX_NAND=$(ECO_MUX_NAND) ECO_ROOT_SWAP='$(ECO_ROOT_SWAP)' ECO_GATE_SWAPS='$(ECO_GATE_SWAPS)' FLOW_INPUT=$(CURDIR)/$(FINAL_ODB) FLOW_OUTPUT=$(CURDIR)/$@
 
 # final database, netlist and GDS, as for the release
 $(ECO_BUILD)/stamps/6_1_final: $(ECO_ODB) flow/6_1_final.tcl flow/names.tcl flow/load.tcl flow/config.mk FORCE

@@ -234,6 +234,48 @@ if {![design_is_routed]} {
   puts "\[ERROR\] the design has unrouted nets"
   exit 1
 }
+
+# stall gates in SLVT
+# The named stall clock gates, those whose subtrees hold the latest CK_TX sinks at SS,
+# take the SLVT twin of their master after the route. The twin has the same outline and
+# pin shapes, so no cell moves and no wire changes, and each gate's registers are clocked
+# earlier by the difference in the gate's delay.
+set gates_swapped 0
+foreach name [expr {[info exists ::env(ECO_GATE_SWAPS)] ? $::env(ECO_GATE_SWAPS) : ""}] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match ICG*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    puts "\[ERROR\] no clock gate $name"
+    exit 1
+  }
+  set old_master [$inst getMaster]
+  regsub {_[A-Z]+$} [$old_master getName] _SL twin_name
+  set twin [$db findMaster $twin_name]
+  if {$twin eq "NULL" || [$twin getWidth] != [$old_master getWidth] || [$twin getHeight] != [$old_master getHeight]} {
+    puts "\[ERROR\] no SLVT twin of the outline of [$old_master getName] for $name"
+    exit 1
+  }
+  foreach mterm [$old_master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    set same [expr {$other ne "NULL"}]
+    if {$same} {
+      set a [$mterm getBBox]
+      set b [$other getBBox]
+      foreach side {xMin yMin xMax yMax} {
+        if {[$a $side] != [$b $side]} {
+          set same 0
+        }
+      }
+    }
+    if {!$same} {
+      puts "\[ERROR\] pin [$mterm getName] of $twin_name differs from [$old_master getName]"
+      exit 1
+    }
+  }
+  puts "stall gate: $name [$old_master getName] -> $twin_name"
+  $inst swapMaster $twin
+  incr gates_swapped
+}
+puts "stall gates swapped: $gates_swapped"
 global_connect
 check_supplies
 report_design_area

@@ -206,11 +206,15 @@ proc apply {swaps} {
 # Violations in any session, each with the cells that can change it. Swaps of the batch
 # that touch a violation are taken back, half of them at a time on each violation, the
 # steps to RVT first, until no session reports one. A violation that none of the batch
-# touches takes the whole batch back.
+# touches takes back half of the batch's swaps still in place, in name order, on each
+# check while it stays, so that its cause is halved in as many checks as it is not found,
+# and the whole batch at worst. Such a swap may be tried again at a later margin. On the release 1.6 build a setup endpoint fell 0.015 ps
+# under its floor with no swap of the batch on its path or loads at the last two margins,
+# and each whole batch (1,643 and 1,284 swaps) was taken back.
 set check_number 0
 proc settle {batch label} {
   set taken_back 0
-  for {set round 1} {$round <= 40} {incr round} {
+  for {set round 1} {$round <= 80} {incr round} {
     set check [incr ::check_number]
     command $::sessions "write_violations $::work/passes/violations_${check}_\$::session.txt"
     set violations {}
@@ -225,6 +229,7 @@ proc settle {batch label} {
       return $taken_back
     }
     set revert {}
+    set halved {}
     foreach violation $violations {
       lassign $violation session kind pin figure floor path loads
       set touched {}
@@ -234,8 +239,10 @@ proc settle {batch label} {
         }
       }
       if {![llength $touched]} {
-        puts "$label: $session $kind $pin ($figure, floor $floor) touches no swap of the batch"
-        set revert [dict keys [dict filter $batch script {name master_name} {expr {[dict get $::current $name] eq $master_name}}]]
+        set in_place [lsort [dict keys [dict filter $batch script {name master_name} {expr {[dict get $::current $name] eq $master_name}}]]]
+        puts "$label: $session $kind $pin ($figure, floor $floor) touches no swap of the batch; half of its [llength $in_place] swaps in place taken back"
+        set halved [lrange $in_place 0 [expr {([llength $in_place] - 1) / 2}]]
+        lappend revert {*}$halved
         break
       }
       set touched [lsort -command rvt_first $touched]
@@ -247,12 +254,15 @@ proc settle {batch label} {
     }
     puts "$label, check $round: [llength $violations] violations, [dict size $swaps] swaps taken back"
     incr taken_back [dict size $swaps]
+    # a swap taken back only by halving is not counted against it in later passes
     foreach name [dict keys $swaps] {
-      dict incr ::taken $name
+      if {$name ni $halved} {
+        dict incr ::taken $name
+      }
     }
     apply $swaps
   }
-  fail "$label: violations left after 40 checks"
+  fail "$label: violations left after 80 checks"
 }
 
 proc rvt_first {a b} {

@@ -4,7 +4,11 @@ design = "eco/design.json"
 patience = 4
 
 [files]
-synth = "build/eco/synth/results/1_2_yosys.v"
+# The netlist that the release layout was built from. The ECO's NAND2 and NAND3 compute the
+# AO222's function, so equivalence proves the change against it; rtl compares the layout
+# with the patched RTL. A synthesis of the patched RTL maps the CRC-64 and FEC XOR trees
+# otherwise, and on the release 1.6 build 166 of their registers stayed undecided there.
+synth = "build/flow/results/1_2_yosys.v"
 odb = "build/eco/final/6_final.odb"
 gds = "build/eco/final/6_final.gds"
 
@@ -20,11 +24,20 @@ except = [
   "u_tx_clock_mux.u_half_nand",
   "u_tx_clock_mux.u_scan_nand",
   "u_tx_clock_mux.u_mux_nand",
-  # the two root buffers of clk_tx, unmoved and unsized, now driven by the NAND3
+  # the two root buffers of clk_tx, unmoved and unsized, now driven by the NAND3 (the tree
+  # builder's name of the second one on the release 1.6 build)
   "clkbuf_0_clk_tx",
-  "delaybuf_11_CK_TXF",
+  "delaybuf_15_CK_TXF",
+  # the stall gates that take their SLVT twin in place (ECO_GATE_SWAPS in flow/eco.mk)
+  "u_align_gate_leaf_0",
+  "u_align_gate_leaf_3",
+  "u_align_gate_leaf_5",
+  "u_align_gate_leaf_6",
+  "u_frame_gate_leaf_2",
+  "u_frame_gate_leaf_3",
+  "u_frame_gate_leaf_5",
 ]
-reason = "the CK_TX mux ECO replaces the AO222 at the root of clk_tx by three NAND2 and a NAND3, so the AO222 is removed, the four cells are added at its site, and the two buffers that clk_tx drives see a new driver; no other cell moves or changes"
+reason = "the CK_TX mux ECO replaces the AO222 at the root of clk_tx by three NAND2 and a NAND3, so the AO222 is removed, the four cells are added at its site, and the two buffers that clk_tx drives see a new driver; seven stall gates take the SLVT twin of their master in place, with the same outline and pins, for the CK_TX insertion limit; no other cell moves or changes"
 
 # the ten nets of the change, with room for the clock nets under the NDR. the router reads
 # routed NDR wires back without their taper, so even an unchanged route finds M1/M2 spacing

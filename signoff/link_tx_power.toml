@@ -4,7 +4,11 @@ design = "eco/design.json"
 patience = 4
 
 [files]
-synth = "build/eco/synth/results/1_2_yosys.v"
+# The netlist that the release layout was built from. The ECO's NAND2 and NAND3 compute the
+# AO222's function, so equivalence proves the change against it; rtl compares the layout
+# with the patched RTL. A synthesis of the patched RTL maps the CRC-64 and FEC XOR trees
+# otherwise, and on the release 1.6 build 166 of their registers stayed undecided there.
+synth = "build/flow/results/1_2_yosys.v"
 odb = "build/power/final/6_final.odb"
 gds = "build/power/final/6_final.gds"
 

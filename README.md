@@ -433,7 +433,7 @@ signoff/link_tx.toml` (release 1.1) counts as signed off.
 | `make views views-check` | the hand-off views from the final database into build/views (GDS, database, netlists with and without supplies, SPEF for SS, TT and FF, self-contained SDC for each mode, a Liberty timing model for each mode and corner, one session each, and the LEF abstract with the free M7 tracks open), then their checks: the models against flat timing of the netlist and SPEF, the abstract's pins and free tracks, and both netlists, read back against the LEF masters, against the database's instances, connections and supply pins |
 | `make rate-switch-sta clock-table output-wires` | the enable checks and CK_TX pulse widths at SS and FF in each mode, the clock table, and each output's distance to its driver and register, from a routed database (`RECORD_INPUT`), for runs/rate_switch.rst, runs/clock_table.rst and runs/output_registers.rst |
 | `make eco-cells eco-layout eco-gds` | the clock mux ECO on the release database: the study of the NAND cells' sizes and flavours, the layout stage (the four cells placed with every other cell locked, and only their nets routed again), then the ECO's final database, netlist and GDS in build/eco/final |
-| `make eco-src eco-synth eco-bench` | the patched copy of the sources, its synthesis for equivalence, and the bench on the patched RTL through the ECO's sign-off configuration |
+| `make eco-src eco-synth eco-bench` | the patched copy of the sources, its synthesis (not read by sign-off), and the bench on the patched RTL through the ECO's sign-off configuration |
 | `make eco-clocks eco-records eco-enable-checks eco-views` | on the ECO database: the clock table, the rate-switch and clock records, the enable checks in each mode at SS and FF, and the hand-off views with their checks, in build/eco |
 | `make power-recovery power-gds` | the power recovery on the ECO database: threshold swaps in place (six timing sessions of `POWER_SESSION_CORES` threads, default 2), then the recovered final database, netlist and GDS in build/power/final |
 | `make power-routed-picture` | the routed picture above, from the recovered database's GDS |
