@@ -159,6 +159,24 @@ eco-views: $(ECO_FINAL_GDS) $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory views views-check VIEWS_SOURCE=$(ECO_FINAL_ODB) VIEWS_GDS=$(ECO_FINAL_GDS) \
 	  VIEWS_DIR=$(ECO_BUILD)/views VIEWS_SDC_DIR=$(ECO_SOURCE)/constraints
 
+# stall gate study: the CK_TX latency behind each stall gate, then the named gates swapped
+# to SLVT in memory, with the latest sink and worst slacks before and after (make -j4
+# eco-gate-study). The ECO database by default, or any routed database with the patched
+# constraints.
+GATE_STUDY_INPUT ?= $(ECO_FINAL_ODB)
+GATE_STUDY_DIR ?= $(ECO_BUILD)/gate_study
+GATE_STUDY_GATES ?= $(ECO_GATE_SWAPS)
+GATE_STUDY_RUNS = full_slow half_slow full_fast half_fast
+.PHONY: eco-gate-study
+eco-gate-study: $(foreach run,$(GATE_STUDY_RUNS),$(GATE_STUDY_DIR)/gate_study_$(run).txt)
+
+$(GATE_STUDY_DIR)/gate_study_%.txt: $(ECO_SOURCE)/applied FORCE
+	mkdir -p $(@D)
+	$(ECO_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/flow/eco_gate_study.tcl RUN_LOG_NAME_STEM=gate_study_$* \
+	  LOG_DIR=$(abspath $(@D)) REPORTS_DIR=$(abspath $(@D)) FLOW_INPUT=$(abspath $(GATE_STUDY_INPUT)) \
+	  FLOW_SDC_DIR=$(abspath $(ECO_SOURCE)/constraints) FLOW_MODE=$(firstword $(subst _, ,$*)) \
+	  FLOW_CORNER=$(lastword $(subst _, ,$*)) GATE_STUDY_GATES='$(GATE_STUDY_GATES)'
+
 # routed picture of the mux site, from the ECO's GDS
 eco-picture: $(ECO_FINAL_GDS)
 	$(PYTHON_EXE) scripts/routed_picture.py $(ECO_FINAL_GDS) runs/clock_mux_eco.png 114 72 132 86

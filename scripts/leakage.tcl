@@ -95,6 +95,10 @@ foreach cell [get_cells *] {
     set class physical
   } elseif {$library_cell eq "NULL"} {
     fail "$name: no library cell $master_name at $corner"
+  } elseif {[string match ICG* $master_name]} {
+    # An integrated clock gate lies in the SEQ libraries, but OpenSTA's sequential group
+    # leaves it out, and it stands in the tree in place of a leaf buffer.
+    set class clock
   } elseif {[string match *_SEQ_* [get_property $library_cell full_name]]} {
     set class register
   } elseif {[dict exists $clock_cells $name]} {
@@ -115,8 +119,9 @@ foreach cell [get_cells *] {
 }
 close $classes
 
-# Registers are the cells of the SEQ libraries. With no clocks loaded, OpenSTA's own
-# sequential group holds every cell with sequentials, so the two totals must agree.
+# Registers are the cells of the SEQ libraries other than the clock gates. With no clocks
+# loaded, OpenSTA's own sequential group holds every cell with sequentials, so the two
+# totals must agree.
 proc row_sum {sums pattern} {
   set result 0.0
   foreach key [dict keys $sums $pattern] {
@@ -138,7 +143,7 @@ check_sum "macro leakage" [row_sum $sums {class macro *}] [lindex $design 18]
 set report [open $out w]
 set table [open $out.tsv w]
 puts $report "leakage of $::env(LEAKAGE_INPUT) at $corner"
-puts $report "clock network: cells outside the SEQ libraries with a pin on a net of signal type CLOCK"
+puts $report "clock network: clock gates, and cells outside the SEQ libraries with a pin on a net of signal type CLOCK"
 puts $report "pin states: OpenSTA defaults, no constraints or activity read"
 puts $report ""
 puts $report [format "%-16s %-8s %8s %12s" class flavour cells leakage_mw]
