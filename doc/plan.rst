@@ -377,6 +377,13 @@ directly. In the release 1.1 run the routed tree reached its registers at
 262.0 to 318.0 ps in FULL and 259.5 to 315.4 ps in HALF at SS, and its SRAM
 clock pins by 321.0 and 318.5 ps (run record "Clock insertion and skew").
 
+The stall gate copies are RVT, as the clock gate wrapper names them. On the
+release 1.6 layout the latest CK_TX registers sat behind seven of them, so
+the clock mux ECO stage swaps those seven for their SLVT twins in place
+after its route (``ECO_GATE_SWAPS`` in flow/eco.mk). That took CK_TX
+insertion at SS from 354.1 to 343.1 ps in FULL and from 356.8 to 345.9 ps
+in HALF, and skew from 69.3 to 58.3 ps (run record "Release 1.7 run").
+
 The CK_FAB root is at the middle of the south edge, and its tree covers the
 south band only. Its insertion delay must also be 350 ps or less, and its
 skew 80 ps or less. In the release 1.1 run it reached 165.0 to 206.5 ps

@@ -411,3 +411,15 @@ that check.
      - 0 after the detailed route; sign-off's routing, drc and lvs passed
      - 58,955 placed
      - 8,773 cells and 13,483 macros
+   * - release 1.7 run, ``make signoff`` in the release 1.6 run's clone and
+       build folder (release_1_7, release_1_7_signoff.txt)
+     - 788f226, then 129ffa8, from the clock mux ECO on
+     - seven stall gates to SLVT in the clock mux ECO, power recovery,
+       sign-off: ``SIGNOFF PASS``, 30 passed
+     - +5.00 / +5.41 (sign-off, extracted; SHIFT +19.94)
+     - 0
+     - +3.99 / +3.98 / +3.98 (FULL, HALF, SHIFT)
+     - 0
+     - 0 after the ECO route; sign-off's routing, drc and lvs passed
+     - 58,955 placed
+     - 8,773 cells and 13,483 macros

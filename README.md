@@ -8,37 +8,58 @@ partner acknowledges it, and sends one 512-bit word per CK_TX cycle to the PHY.
 It is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros, in three
 modes (FULL, HALF, SHIFT) on one database.
 
-![routed layout](runs/release_1_6_routed.png)
+![routed layout](runs/release_1_7_routed.png)
 
-The picture is the routed layout of release 1.6 (243.81 x 162.54 um), drawn
-from the GDS of the release 1.6 run's recovered database by
+The picture is the routed layout of release 1.7 (243.81 x 162.54 um), drawn
+from the GDS of the release 1.7 run's recovered database by
 `make power-routed-picture`: M2 grey, M3 light blue, M4 green, M5 orange, M6
 red, M7 purple, and the M8 and M9 straps as dark outlines. The eight replay
 SRAMs fill the middle band and the eight queue register files the south
-row. runs/release_1_5_routed.png is the layout of release 1.5,
+row. runs/release_1_6_routed.png is the layout of release 1.6,
+runs/release_1_5_routed.png the layout of release 1.5,
 runs/release_1_4_routed.png the layout of release 1.4,
 runs/release_1_2_routed.png the layout of releases 1.2 and 1.3,
 runs/routed.png the release 1.1 layout, runs/clock_mux_eco.png the
 site of the CK_TX mux after the ECO, and runs/placed.png the placed design
 with the flip-flops coloured by unit.
 
-Release 1.6 is laid out and not signed off. Its RTL mends a fault of
-release 1.5 at its ports (run record "NAK bursts at half rate"): at half
-rate, or while a rate switch stops CK_TX, NAKs on consecutive CK_FAB cycles
-waited one CK_TX cycle each, and the ninth was dropped, so the restart of a
-replay came late or never. The NAK queue now holds 32 NAKs and offers up to
-8 in one CK_TX cycle. The unit benches `nak_burst` and `cdc_nak` fail on the
-release 1.5 RTL and pass on it. `make signoff` of 36f68f7 from a fresh
-clone on an empty build folder (the clone was fast-forwarded from c6cfc9e
-after the global route, runs/release_1_6.rst) met setup (+5.01 ps) and hold
-(+5.22 ps) in every mode and corner, slew, clocks, IR, DRC and LVS on its
-recovered database. Four misses stand in signoff/pending: CK_TX insertion
-at SS is 354.1 ps in FULL and 356.8 ps in HALF against 350 ps, the
-equivalence proof leaves 166 CRC and FEC registers undecided, the leakage
-saving at SS is 28.6% against 30%, and the ECO database's output setup is
--2.77 ps at `tx_data[179]` before the power recovery mends it. A sign-off
-run at 75fbf22 read `SIGNOFF OPEN link_tx-power (not signed off): 28
-passed; open: equiv` (runs/release_1_6_signoff.txt).
+Release 1.7 is signed off, and misses one of the project's own targets. It
+is the release 1.6 layout, whose RTL mends a fault of release 1.5 at its
+ports (run record "NAK bursts at half rate"): at half rate, or while a rate
+switch stops CK_TX, NAKs on consecutive CK_FAB cycles waited one CK_TX cycle
+each, and the ninth was dropped, so the restart of a replay came late or
+never. The NAK queue now holds 32 NAKs and offers up to 8 in one CK_TX
+cycle. The unit benches `nak_burst` and `cdc_nak` fail on the release 1.5
+RTL and pass on it. Three changes after the route close what release 1.6
+missed (runs/release_1_7.rst):
+
+- Seven stall clock gates behind the latest CK_TX registers take their SLVT
+  twin in place in the clock mux ECO stage. CK_TX insertion at SS is now
+  343.1 ps in FULL and 345.9 ps in HALF (354.1 and 356.8 ps in release
+  1.6), and skew 58.3 ps.
+- Equivalence compares the layout with the netlist that it was built from,
+  and proves every register. A synthesis of the patched RTL had mapped the
+  CRC-64 and FEC XOR trees otherwise and left 166 of them undecided.
+- The power recovery takes back half a batch, not all of it, on a violation
+  that none of the batch's swaps touches.
+
+`make signoff` at 129ffa8 ran in the clone and build folder of the release
+1.6 run, fast-forwarded: the release flow's stamps matched, so it started
+again at the ECO stage. Its sign-off step read `SIGNOFF PASS link_tx-power:
+30 passed; not applicable: antenna, rebuilt, levels, faults`
+(runs/release_1_7_signoff.txt), with worst setup +5.00 ps and worst hold +3.98 ps over
+every mode and corner. Of its own steps, the power comparison fails: the
+standard cells' leakage at SS is 29.5% below the ECO database's, against
+30% (signoff/pending). The ECO database's output setup, -2.77 ps at
+`tx_data[179]`, stays in signoff/pending too; the power recovery's setup
+round mends it.
+
+Release 1.6 (75fbf22) laid the mended RTL out and is not signed off: CK_TX
+insertion at SS reached 354.1 ps in FULL and 356.8 ps in HALF, the
+equivalence proof left 166 CRC and FEC registers undecided, and the leakage
+saving at SS was 28.6%. Its sign-off run read `SIGNOFF OPEN link_tx-power
+(not signed off): 28 passed; open: equiv` (runs/release_1_6.rst,
+runs/release_1_6_signoff.txt).
 
 Release 1.5 is signed off. It is the RTL of release 1.4, which mends four
 faults of release 1.3 at its ports (run record "Replay, NAK and reset
@@ -205,6 +226,30 @@ recovered database (runs/release_1_6.rst) and from the sign-off run at
 | NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | 8.89 cycles worst (bench `nak_latency`); restart within 7 to 9 edges after 9 and 14 late copies at half rate (unit bench `nak_burst`) | yes |
 | Starting utilization in the frozen outline | 52% at RTL freeze | 53.2% with the release 1.6 netlist | outline kept |
 
+## Release 1.7 targets
+
+Release 1.7's figures come from the `make signoff` at 129ffa8 on its
+recovered database (runs/release_1_7.rst, runs/release_1_7_signoff.txt).
+Rows not listed here are as release 1.6's.
+
+| Target | Required | Release 1.7 | Met |
+|---|---|---|---|
+| Setup at SS, routed | met | +5.00 ps FULL (`u_fetch_gate_leaf_3/ENA`), +5.41 ps HALF, +19.94 ps SHIFT | yes |
+| Hold at FF, routed | met | +3.98 ps worst, at a replay SRAM's write data | yes |
+| Port register skew, CK_TX | 47.1 ps or less | 35.5 ps at SS, 28.8 ps at TT, 25.3 ps at FF | yes |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 343.1 ps FULL, 345.9 ps HALF (`make power-clocks`) | yes |
+| CK_FAB insertion delay at SS | 350 ps or less | 218.5 ps | yes |
+| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 58.3 ps, CK_FAB 47.1 ps | yes |
+| Clock-pin slew | 60 ps or less | 57.9 ps at TT | yes |
+| Slew, every pin | 320 ps or less | 289.6 ps at SS, 302.5 ps at FF | yes |
+| Standard-cell leakage at SS | 30% below the ECO database on the same build | 0.6238 mW against 0.8851 mW, 29.5% below (TT 33.7%, FF 33.8%) | no, signoff/pending |
+| Power at TT under the workload | below the ECO database on the same build | 172.34 mW against 172.71 mW | yes |
+| Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.21% VSS (15.5 mV) | yes |
+| SLVT share of cells | 32% or less | 3.2% of 58,955 cells | yes |
+| Equivalence of the routed netlist | proved | every port, output, register, clock, reset and macro input | yes |
+| Coverage of lines and branches | 90% | 99.59% of lines, 97.78% of branches | yes |
+| Payload throughput, full and half rate | 476 and 238 Gb/s | 476.09 and 238.04 Gb/s | yes |
+
 In release 1.3 the worst setup endpoint at SS in FULL is a CRC register
 (+5.05 ps), where the leakage round stopped at its +5 ps floor. In release
 1.2 it was the `tx_data[178]` output budget (+4.6 ps), which lost about
@@ -247,6 +292,7 @@ the patch in eco/ applied.
 | 1.4, not signed off | e4e66f3 | 3ee4310 + eco/ patch | runs/release_1_4.rst |
 | 1.5 | 3235f18 | 3ee4310 + eco/ patch | runs/release_1_5.rst |
 | 1.6, not signed off | 75fbf22 | c6cfc9e + eco/ patch | runs/release_1_6.rst |
+| 1.7 | 129ffa8 | c6cfc9e + eco/ patch | runs/release_1_7.rst |
 
 ## Release 1.3
 
@@ -434,6 +480,7 @@ signoff/link_tx.toml` (release 1.1) counts as signed off.
 | `make rate-switch-sta clock-table output-wires` | the enable checks and CK_TX pulse widths at SS and FF in each mode, the clock table, and each output's distance to its driver and register, from a routed database (`RECORD_INPUT`), for runs/rate_switch.rst, runs/clock_table.rst and runs/output_registers.rst |
 | `make eco-cells eco-layout eco-gds` | the clock mux ECO on the release database: the study of the NAND cells' sizes and flavours, the layout stage (the four cells placed with every other cell locked, and only their nets routed again), then the ECO's final database, netlist and GDS in build/eco/final |
 | `make eco-src eco-synth eco-bench` | the patched copy of the sources, its synthesis (not read by sign-off), and the bench on the patched RTL through the ECO's sign-off configuration |
+| `make -j4 eco-gate-study` | the CK_TX latency behind each stall gate, and the gates of `ECO_GATE_SWAPS` swapped to SLVT in memory, on the ECO database or `GATE_STUDY_INPUT` |
 | `make eco-clocks eco-records eco-enable-checks eco-views` | on the ECO database: the clock table, the rate-switch and clock records, the enable checks in each mode at SS and FF, and the hand-off views with their checks, in build/eco |
 | `make power-recovery power-gds` | the power recovery on the ECO database: threshold swaps in place (six timing sessions of `POWER_SESSION_CORES` threads, default 2), then the recovered final database, netlist and GDS in build/power/final |
 | `make power-routed-picture` | the routed picture above, from the recovered database's GDS |
@@ -540,12 +587,24 @@ Found by the project's own runs, probes and review, and not yet mended:
   unit bench `nak_burst` fails on each, applied by hand to a copy of the RTL
   (runs/release_1_6.rst, Mutants), but it is not one of the sign-off
   command's benches.
-- Release 1.6 misses CK_TX insertion at SS (354.1 and 356.8 ps against
-  350 ps), the leakage saving at SS (28.6% against 30%) and a full
-  equivalence proof (166 CRC and FEC registers undecided), and its ECO
-  database misses one output budget by 2.77 ps before the power recovery
-  (signoff/pending). The cause of the insertion rise over release 1.5
-  (322.0 and 327.6 ps) was not traced.
+- Release 1.7 misses the leakage saving at SS (29.5% against 30%). The
+  clock tree's SLVT buffers (0.3005 mW) and the LVT flip-flops (0.2068 mW)
+  hold over four fifths of the recovered standard-cell leakage, and the
+  power recovery leaves both as they are, since a swap there moves clock
+  arrivals. Further leakage passes at margins of 3 and 2 ps and a second
+  sweep, tried once on this build, kept 25 more swaps and were not adopted.
+  Its ECO database misses one output budget by 2.77 ps before the power
+  recovery (signoff/pending).
+- The seven stall gates in `ECO_GATE_SWAPS` are named for the release 1.6
+  placement and tree. A new layout needs the stall gate study again, and
+  the stage stops on a name that is not a clock gate.
+- The project's clock table and the stall gate study read a worst hold of
+  -4.4 ps at FF at `u_status_in.word[38]` (CK_FAB), where sign-off reads
+  +5.22 ps on the same database. The cause was not traced; the study's
+  hold figures were only compared with each other.
+- On the ECO database the seven SLVT gates clock their registers about
+  11 ps earlier, and SHIFT hold at FF came to +0.29 ps at a replay SRAM's
+  write data (release 1.6: +3.64 ps). The recovered database reads +3.98 ps.
 - `CREDIT_ERRORS` counts one VC's returns that cross to CK_TX in one
   mailbox transfer as one event, as the Interface specification states.
   The bench's lower bound merges returns greedily and is not proved to be
