@@ -15,8 +15,8 @@ The release flow's stamps matched, so ``make gds`` did nothing, and the run
 started again at the ECO stage. It ended ``signoff: 19 passed, 6 failed``:
 its sign-off step read ``SIGNOFF PASS link_tx-power: 30 passed``, and the
 failed steps were ``eco_measure``, on a pending row that nothing failed
-under, and the leakage steps with the two that read them (section Leakage
-table). The clone was then fast-forwarded to 129ffa8, which mends both, and
+under, the two leakage steps and the three that read them (section
+Leakage table). The clone was then fast-forwarded to 129ffa8, which mends both, and
 ``make signoff`` ran again from 23:58 UTC. Its new ``eco.mk`` changed the
 stamp of the patched sources, so the power recovery ran again as well.
 
@@ -28,8 +28,8 @@ On the release 1.6 run the proof against a synthesis of the patched RTL
 undecided after 25 minutes. That synthesis maps the XOR trees otherwise than
 the synthesis that the layout was built from: in the fan-in of
 ``u_crc64.lane_sum[0]`` it has 21 XOR2 and 34 XNOR2 cells, where the placed
-netlist and the layout have 13 and 43. ABC's mapping of the flat design
-moves with any change elsewhere in it, here the four mux cells of the patch.
+netlist and the layout have 13 and 43. The patch changes only the CK_TX
+mux cells; why ABC maps the unchanged XOR trees otherwise was not traced.
 ``files.synth`` now names the placed netlist
 (``build/flow/results/1_2_yosys.v``). The NAND2 and NAND3 of the ECO compute
 the AO222's function, so the proof covers the change, and the ``rtl`` check
