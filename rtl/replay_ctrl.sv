@@ -310,7 +310,7 @@ module replay_ctrl #(
     end
   end
 
-  // replays in a row without ack progress
+  // replays in a row without ack progress; an event that finds a restart waiting is not a replay
   logic [3:0] replay_run;
   logic [3:0] run_base;
   logic [3:0] run_next;
@@ -350,7 +350,7 @@ module replay_ctrl #(
     if (rst) begin
       replay_run <= '0;
       link_down <= 1'b0;
-    end else if (request || restart) begin
+    end else if (request || restart_take) begin
       replay_run <= run_next;
       if (run_next >= limit) begin
         link_down <= 1'b1;
@@ -363,16 +363,17 @@ module replay_ctrl #(
     end
   end
 
-  // counters
+  // counters. a NAK or timer event that finds a restart waiting restarts nothing, since the
+  // waiting restart keeps its target, so it is not counted
   always_ff @(posedge clk) begin
     if (rst) begin
       cnt_nak_replays <= '0;
       cnt_timer_replays <= '0;
     end else begin
-      if (nak_start || nak_restart) begin
+      if (nak_start || (nak_restart && !restart_pending)) begin
         cnt_nak_replays <= cnt_nak_replays + 16'd1;
       end
-      if (timer_start || timer_restart) begin
+      if (timer_start || (timer_restart && !restart_pending)) begin
         cnt_timer_replays <= cnt_timer_replays + 16'd1;
       end
     end
