@@ -1,6 +1,6 @@
 #!/bin/bash
-# replay range, NAK crossing, reset and NAK burst benches. Every bench also runs with a wrong
-# checker input, which must print FAIL.
+# replay range, NAK crossing, reset, NAK burst and NAK count benches. Every bench also runs with a
+# wrong checker input, which must print FAIL.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -82,6 +82,23 @@ for vcs in 5 16; do
     run nak_burst_$vcs PASS +copies=9 +switch
     run nak_burst_$vcs FAIL +copies=1 +bad_restart
     run nak_burst_$vcs FAIL +copies=9 +bad_restart
+  }
+done
+
+for vcs in 5 16; do
+  build nak_count_$vcs -s nak_count_tb -P nak_count_tb.NUM_VC=$vcs tests/unit/nak_count_tb.sv $rtl/*.sv \
+    models/*.sv $kit_cells &&
+  {
+    run nak_count_$vcs PASS
+    run nak_count_$vcs PASS +half
+    run nak_count_$vcs PASS +gap=1
+    run nak_count_$vcs PASS +gap=3
+    run nak_count_$vcs PASS +half +gap=1
+    run nak_count_$vcs PASS +half +gap=3
+    run nak_count_$vcs PASS +swap
+    run nak_count_$vcs PASS +half +swap
+    run nak_count_$vcs FAIL +bad_count
+    run nak_count_$vcs FAIL +half +bad_count
   }
 done
 
