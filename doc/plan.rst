@@ -1010,12 +1010,14 @@ larger at SS (1.016 mW), where three quarters of it sits in the SLVT cells
 that timing repair chose. The clock tree's SLVT buffers hold 0.284 mW at SS,
 the SLVT combinational cells 0.466 mW and the LVT registers 0.192 mW.
 
-Most combinational cells have setup slack to spare, so release 1.3 swaps
-them to slower flavours in place after routing, keeping every cell with a
-pin on a clock net and every wire (run record "Power recovery"). The
-clock network and the registers, whose leakage is then 84% of what
-remains at SS, are not swapped, because a change of a clock pin's load
-moves the clock edges of every register on its leaf.
+Most combinational cells and registers have setup slack to spare, so the
+power recovery swaps them to slower flavours in place after routing and
+keeps every wire (run record "Power recovery"). The clock network keeps its
+flavours. A register's swap changes its clock pin's load and so moves the
+clock edges of every register on its leaf, so each check of the stage holds
+every clock arrival within 1 ps of the ECO database and judges the setup
+and hold floors with the leaf's registers as candidates. Release 1.3 kept
+the registers' flavours too, and the table below gives its figures.
 
 .. list-table::
    :header-rows: 1

@@ -79,8 +79,9 @@ proc command {sessions line} {
 command $sessions "puts loaded"
 puts "sessions loaded, [elapsed]"
 
-# cells that keep their flavour: every cell with a pin on a clock net in any mode, the
-# drivers of the clock cells' other inputs, and the cells on scan_mode
+# cells that keep their flavour: every cell with a pin on a clock net in any mode but the
+# flip-flops, the drivers of the clock cells' other inputs, and the cells on scan_mode.
+# Flip-flops take part in the leakage round only.
 command $sessions {write_clock_cells $::env(POWER_DIR)/clock_cells_$::session.txt}
 command $sessions {write_clock_side_drivers $::env(POWER_DIR)/clock_side_$::session.txt}
 command full_slow {write_scan_mode_cells $::env(POWER_DIR)/scan_mode_cells.txt}
@@ -94,9 +95,15 @@ proc read_lines {file} {
 }
 
 set kept {}
+set registers {}
 foreach session $sessions {
-  foreach name [read_lines $work/clock_cells_$session.txt] {
-    dict set kept $name clock
+  foreach line [read_lines $work/clock_cells_$session.txt] {
+    lassign [split $line " "] name kind
+    if {$kind eq "register"} {
+      dict set registers $name 1
+    } else {
+      dict set kept $name clock
+    }
   }
   foreach name [read_lines $work/clock_side_$session.txt] {
     if {![dict exists $kept $name]} {
@@ -108,6 +115,9 @@ foreach name [read_lines $work/scan_mode_cells.txt] {
   if {![dict exists $kept $name]} {
     dict set kept $name scan_mode
   }
+}
+foreach name [dict keys $kept] {
+  dict unset registers $name
 }
 
 # the other flavours of a master with the same outline and pin shapes
@@ -177,9 +187,10 @@ foreach line [read_lines $work/cells.txt] {
   }
   dict set eligible $name 1
 }
-puts "cells kept: $kept_count; eligible: [dict size $eligible]"
-if {[dict get $kept_count clock] == 0 || [dict size $eligible] == 0} {
-  fail "no clock cells or no eligible cells found"
+set register_count [llength [lmap name [dict keys $registers] {expr {[dict exists $eligible $name] ? 1 : [continue]}}]]
+puts "cells kept: $kept_count; eligible: [dict size $eligible], $register_count of them flip-flops"
+if {[dict get $kept_count clock] == 0 || [dict size $eligible] == 0 || $register_count == 0} {
+  fail "no clock cells, no eligible cells or no eligible flip-flops found"
 }
 
 # baseline
@@ -293,7 +304,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       incr short
       lassign [split $line " "] pin slack path
       foreach name [split $path ,] {
-        if {[dict exists $eligible $name] && ![dict exists $batch $name] && ![dict exists $::taken $name]} {
+        if {[dict exists $eligible $name] && ![dict exists $registers $name] && ![dict exists $batch $name] && ![dict exists $::taken $name]} {
           set faster [step_master [dict get $current $name] -1]
           if {$faster ne ""} {
             dict set batch $name $faster
@@ -373,6 +384,7 @@ foreach margin $margins {
 
 # results
 command $sessions {write_endpoint_slacks $::env(POWER_DIR)/endpoints/recovered_$::session.txt}
+command $sessions report_clock_moves
 set changes {}
 set steps {}
 dict for {name master_name} $current {

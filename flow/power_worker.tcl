@@ -36,23 +36,39 @@ proc ps {time} {
   return [format %.4f $time]
 }
 
+# the timer's reports print the names that synthesis wrote with escaped brackets without
+# the escapes, so those are tried too
 proc db_inst {name} {
   set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {\[ \\[ \] \\]} $name]]
+  }
   if {$inst eq "NULL"} {
     error "no instance $name"
   }
   return $inst
 }
 
-# cells with a pin in this mode's clock network
+# cells with a pin in this mode's clock network, each named clock or register. A register
+# is a flip-flop whose only clock pin is CLK, so its swap changes no clock cell and only
+# the load on its leaf net.
 proc write_clock_cells {file} {
   set out [open $file w]
   dict for {name cell} $::cells {
+    set clock_pins {}
     foreach pin [get_pins -of_objects $cell] {
       if {[sta::is_clock $pin]} {
-        puts $out $name
-        break
+        lappend clock_pins [get_property $pin lib_pin_name] [get_property $pin direction]
       }
+    }
+    if {![llength $clock_pins]} {
+      continue
+    }
+    set master [[[db_inst $name] getMaster] getName]
+    if {$clock_pins eq {CLK input} && [regexp {^(DFF|SDF)} $master]} {
+      puts $out "$name register"
+    } else {
+      puts $out "$name clock"
     }
   }
   close $out
@@ -70,8 +86,64 @@ proc clock_arrivals {} {
       lappend edges [ps [get_property $pin $property]]
     }
     lappend result [get_full_name $pin] $edges
+    dict set ::clock_pins [get_full_name $pin] $pin
   }
   return $result
+}
+
+# Register swaps change their leaf nets' load, so a clock pin may move by up to the
+# tolerance on either edge. 1 ps is a quarter of the CK_TX insertion margin that release
+# 1.7 left at SS, and the setup and hold floors still judge every path it moves.
+set ::clock_tolerance 1.0
+
+# the largest move of an edge at a clock pin over the tolerance, "new" for a pin not in
+# the baseline, or ""
+proc arrival_change {pin edges} {
+  if {![dict exists $::base_arrivals $pin]} {
+    return new
+  }
+  set worst ""
+  foreach now $edges before [dict get $::base_arrivals $pin] {
+    if {$now eq $before} {
+      continue
+    }
+    if {$now eq "INF" || $before eq "INF"} {
+      return [format %s/%s $before $now]
+    }
+    set move [expr {abs($now - $before)}]
+    if {$move > $::clock_tolerance && ($worst eq "" || $move > $worst)} {
+      set worst [format %.4f $move]
+    }
+  }
+  return $worst
+}
+
+# cells on the net of a clock pin, whose pin capacitance loads its driver; the pin is
+# looked up as an object, since its name holds brackets
+proc pin_net_cells {name} {
+  set pin [dict get $::clock_pins $name]
+  set names {}
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach load [get_pins -quiet -of_objects $net] {
+      lappend names [[sta::sta_to_db_inst [$load instance]] getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# the largest move of any edge at any clock pin since the baseline
+proc report_clock_moves {} {
+  set worst 0.0
+  set worst_pin -
+  foreach {pin edges} [clock_arrivals] {
+    foreach now $edges before [dict get $::base_arrivals $pin] {
+      if {$now ne "INF" && $before ne "INF" && abs($now - $before) > $worst} {
+        set worst [expr {abs($now - $before)}]
+        set worst_pin $pin
+      }
+    }
+  }
+  puts [format "largest clock arrival move (%s): %.4f ps at %s" $::session $worst $worst_pin]
 }
 
 proc save_clock_arrivals {} {
@@ -167,14 +239,18 @@ proc apply_swaps {file} {
   return $count
 }
 
-# worst slack through each listed cell's outputs
+# worst slack through each listed cell's signal pins: its outputs, and for a register
+# the inputs that it captures on too
 proc write_cell_slacks {list_file file} {
   set delay [expr {$::corner eq "slow" ? "max" : "min"}]
   set in [open $list_file]
   set out [open $file w]
   while {[gets $in name] >= 0} {
     set worst INF
-    foreach pin [get_pins -of_objects [dict get $::cells $name] -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [dict get $::cells $name]] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
       set slack [ps [get_property $pin slack_$delay]]
       if {$worst eq "INF" || ($slack ne "INF" && $slack < $worst)} {
         set worst $slack
@@ -187,10 +263,35 @@ proc write_cell_slacks {list_file file} {
 }
 
 # cells of a path's data part and the other loads of their outputs, whose pin
-# capacitance also sets the path's delays
+# capacitance also sets the path's delays, the capturing cell, whose setup or hold time
+# ends the path, and the cells on the launching and capturing clock pins' nets, whose
+# swaps move those clock edges
 proc path_cells {path_end} {
   set cells {}
   set loads {}
+  set end_pin [$path_end pin]
+  set clock_pins {}
+  if {![$end_pin is_top_level_port]} {
+    set end_cell [$end_pin instance]
+    lappend cells [[sta::sta_to_db_inst $end_cell] getName]
+    foreach pin [get_pins -of_objects $end_cell] {
+      if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_top_level_port] && [sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+      lappend clock_pins $pin
+    }
+  }
+  foreach pin $clock_pins {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach load [get_pins -quiet -of_objects $net] {
+        lappend loads [[sta::sta_to_db_inst [$load instance]] getName]
+      }
+    }
+  }
   foreach pin [[$path_end path] pins] {
     if {[$pin is_top_level_port] || [sta::is_clock $pin] || [get_property $pin direction] ne "output"} {
       continue
@@ -294,8 +395,9 @@ proc write_violations {file} {
     puts $out "limit $name - - [join [net_drivers $name] ,] -"
   }
   foreach {pin edges} [clock_arrivals] {
-    if {![dict exists $::base_arrivals $pin] || [dict get $::base_arrivals $pin] ne $edges} {
-      puts $out "clock $pin - - - -"
+    set moved [arrival_change $pin $edges]
+    if {$moved ne ""} {
+      puts $out "clock $pin $moved $::clock_tolerance - [join [pin_net_cells $pin] ,]"
     }
   }
   close $out
