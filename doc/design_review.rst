@@ -13,9 +13,10 @@ the trace of a hold loss on the ECO database, and rows P-1 to P-3 from a
 review of the power recovery plan (run record "Power recovery"), which
 worked cases through it against the requirements and the plan, and rows
 S-1 to S-7 from simulation of release 1.3 at its ports and a reading of its
-checks (run record "Replay, NAK and reset faults"), and row S-8 from
+checks (run record "Replay, NAK and reset faults"), row S-8 from
 simulation of release 1.5 at its ports (run record "NAK bursts at half
-rate"). Test names are runs of the testbench unless
+rate"), and row S-9 from simulation of release 1.7 at its ports (run record
+"Replay counts of waiting restarts"). Test names are runs of the testbench unless
 marked otherwise. A run marked as passing passes on the RTL at ``NUM_VC`` =
 4, 5 and 8 and in the sign-off bench of the release 1.1 run (commit
 1e3356b). Figures from the clock-tree trial rest on placement parasitics and
@@ -564,14 +565,15 @@ the typical-only SRAM views, so they are estimates.
        register on that leaf moves, and the hold path at +1.59 ps at FF
        (FEC output word into a replay SRAM's write data) can fail with no
        swapped cell on it.
-     - Every cell with a pin on a clock net in any mode keeps its flavour in
-       the leakage round, registers included, and every check of the stage
-       compares the arrival of both edges at every clock pin with the
-       release 1.2 database, exactly.
-     - power recovery stage, clock arrivals in each of its 48 checks;
+     - Clock buffers, clock gates and every other cell that passes a clock
+       on keep their flavour. Flip-flops take part in the leakage round only,
+       and every check of the stage compares the arrival of both edges at
+       every clock pin with the ECO database, within 1 ps. A setup or hold
+       violation also names the cells on its launching and capturing clock
+       pins' nets, so the swap that moved its edge is taken back.
+     - power recovery stage, clock arrivals and hold floors in every check;
        ``make power-clocks`` and ``make power-records``
-     - closed. 9,102 clock cells kept, no clock arrival changed (run record
-       "Power recovery")
+     - closed
    * - P-2
      - major
      - The ``ck_fab`` port buffer (BUFx16f SLVT) and the CK_FAB root mux are
@@ -666,3 +668,14 @@ the typical-only SRAM views, so they are estimates.
        restarts a replay.
      - unit benches ``nak_burst`` and ``cdc_nak``
      - closed
+   * - S-9
+     - minor
+     - Two NAKs of flits already sent again, a few CK_FAB cycles apart,
+       restart a replay once but count twice in ``NAK_REPLAYS``, because the
+       second finds the first one's restart waiting for the end of the flit.
+       A timer expiry that finds a restart waiting counts in
+       ``TIMER_REPLAYS`` the same way, and both count towards
+       ``REPLAY_LIMIT``.
+     - An event that finds a restart waiting is not counted as a replay.
+     - unit bench ``nak_count``, for NAKs at both rates
+     - closed for NAKs. No bench drives the timer or ``REPLAY_LIMIT`` case
