@@ -81,12 +81,13 @@ ECO_SCAN_NAND ?= NAND2x1_ASAP7_75t_SL
 ECO_MUX_NAND ?= NAND3x1_ASAP7_75t_SL
 # instance:master of a ck_txf root buffer to resize in place, or empty
 ECO_ROOT_SWAP ?=
-# Stall clock gates that take their SLVT twin in place: those whose subtrees held the CK_TX
-# sinks within 12 ps of the latest at SS in FULL and HALF on the release 1.6 build, where
-# the swap takes 12.0 ps off the latest sink in both rates (runs/release_1_7.rst, Stall
-# gate study).
-ECO_GATE_SWAPS ?= u_align_gate_leaf_0 u_align_gate_leaf_3 u_align_gate_leaf_5 u_align_gate_leaf_6 \
-  u_frame_gate_leaf_2 u_frame_gate_leaf_3 u_frame_gate_leaf_5
+# Stall clock gates that take their SLVT twin in place: those whose subtrees hold CK_TX
+# sinks within 12 ps of the latest at SS in FULL and HALF, by the stall gate study on the
+# release database of the release 1.8 build (runs/release_1_8.rst, Stall gate study).
+# The swap takes about 12 ps off those sinks. The seven gates of release 1.7, named for
+# the release 1.6 build, were u_align_gate_leaf_0, _3, _5 and _6 and u_frame_gate_leaf_2,
+# _3 and _5.
+ECO_GATE_SWAPS ?= u_align_gate_leaf_4 u_align_gate_leaf_6 u_align_gate_leaf_8 u_fetch_gate_leaf_5
 ECO_MASTERS = $(ECO_FULL_NAND) $(ECO_HALF_NAND) $(ECO_SCAN_NAND) $(ECO_MUX_NAND) $(ECO_ROOT_SWAP)
 ECO_ODB = $(ECO_BUILD)/eco_clock_mux.odb
 ECO_FINAL_DIR = $(ECO_BUILD)/final

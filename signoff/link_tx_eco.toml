@@ -25,19 +25,16 @@ except = [
   "u_tx_clock_mux.u_scan_nand",
   "u_tx_clock_mux.u_mux_nand",
   # the two root buffers of clk_tx, unmoved and unsized, now driven by the NAND3 (the tree
-  # builder's name of the second one on the release 1.6 build)
+  # builder's name of the second one on the release 1.8 build)
   "clkbuf_0_clk_tx",
-  "delaybuf_15_CK_TXF",
+  "delaybuf_17_CK_TXF",
   # the stall gates that take their SLVT twin in place (ECO_GATE_SWAPS in flow/eco.mk)
-  "u_align_gate_leaf_0",
-  "u_align_gate_leaf_3",
-  "u_align_gate_leaf_5",
+  "u_align_gate_leaf_4",
   "u_align_gate_leaf_6",
-  "u_frame_gate_leaf_2",
-  "u_frame_gate_leaf_3",
-  "u_frame_gate_leaf_5",
+  "u_align_gate_leaf_8",
+  "u_fetch_gate_leaf_5",
 ]
-reason = "the CK_TX mux ECO replaces the AO222 at the root of clk_tx by three NAND2 and a NAND3, so the AO222 is removed, the four cells are added at its site, and the two buffers that clk_tx drives see a new driver; seven stall gates take the SLVT twin of their master in place, with the same outline and pins, for the CK_TX insertion limit; no other cell moves or changes"
+reason = "the CK_TX mux ECO replaces the AO222 at the root of clk_tx by three NAND2 and a NAND3, so the AO222 is removed, the four cells are added at its site, and the two buffers that clk_tx drives see a new driver; four stall gates take the SLVT twin of their master in place, with the same outline and pins, for the CK_TX insertion limit; no other cell moves or changes"
 
 # the ten nets of the change, with room for the clock nets under the NDR. the router reads
 # routed NDR wires back without their taper, so even an unchanged route finds M1/M2 spacing
