@@ -65,7 +65,10 @@ them by the difference between the high and low phase at the mux output at
 SS and FF. ``ck_txf`` takes the NAND3's A pin, whose arc is the fastest. The
 scan branch is not timed in FULL or HALF and takes the fastest flavour, so
 that the ``ck_scan`` path stays close to the AO222's and hold in SHIFT keeps
-its margin.
+its margin. HALF runs phases of 941 ps, twice the 470 ps bound, so its NAND2
+takes the fastest flavour too, for the CK_TX insertion limit. On the release
+1.8 build the SLVT NAND2 brings the mux output's rise at SS 6.3 ps earlier
+than the RVT one that balances the phases best.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +80,8 @@ its margin.
      - NAND2x1_ASAP7_75t_L
      - FULL +0.01 and +0.39 ps (upstream +4.68 ps at SS)
    * - ``u_half_nand``
-     - NAND2x1_ASAP7_75t_R
-     - HALF -2.40 and -1.53 ps
+     - NAND2x1_ASAP7_75t_SL
+     - HALF -3.88 and -1.89 ps (release 1.8 build)
    * - ``u_scan_nand``
      - NAND2x1_ASAP7_75t_SL
      - not timed

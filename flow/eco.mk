@@ -74,9 +74,11 @@ enable-checks: $(ENABLE_CHECKS_INPUT)
 
 # layout stage on the release database
 # The cells come from the mux cell study (make eco-cells) on the release database: the
-# least rise and fall difference from each source clock pin to CK_TX at SS and FF.
+# least rise and fall difference from each source clock pin to CK_TX at SS and FF. HALF
+# runs 941 ps phases, twice the 470 ps bound, so its NAND2 takes the fastest flavour for
+# the CK_TX insertion limit instead (6.3 ps less at SS than RVT on the release 1.8 build).
 ECO_FULL_NAND ?= NAND2x1_ASAP7_75t_L
-ECO_HALF_NAND ?= NAND2x1_ASAP7_75t_R
+ECO_HALF_NAND ?= NAND2x1_ASAP7_75t_SL
 ECO_SCAN_NAND ?= NAND2x1_ASAP7_75t_SL
 ECO_MUX_NAND ?= NAND3x1_ASAP7_75t_SL
 # instance:master of a ck_txf root buffer to resize in place, or empty

@@ -44,7 +44,7 @@ run() {
 
 # layout
 run flow_gds make gds
-run eco_gds make eco-gds
+run eco_gds make eco-src eco-gds
 
 # the release 1.2 database of this build, for the targets of the power recovery
 run eco_measure signoff run signoff/link_tx_eco.toml --only power,slack -j "$jobs" --out build/signoff/eco_measure
