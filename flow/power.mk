@@ -79,4 +79,4 @@ power-leakage: $(POWER_FINAL_ODB)
 
 # routed picture of the recovered layout for the README
 power-routed-picture: $(POWER_FINAL_GDS)
-	$(PYTHON_EXE) scripts/routed_picture.py $(POWER_FINAL_GDS) runs/release_1_7_routed.png
+	$(PYTHON_EXE) scripts/routed_picture.py $(POWER_FINAL_GDS) runs/release_1_8_routed.png
