@@ -80,10 +80,12 @@ command $sessions "puts loaded"
 puts "sessions loaded, [elapsed]"
 
 # cells that keep their flavour: every cell with a pin on a clock net in any mode but the
-# flip-flops, the drivers of the clock cells' other inputs, and the cells on scan_mode.
-# Flip-flops take part in the leakage round only.
+# flip-flops, the drivers of the clock cells' other inputs, the cells on scan_mode, and
+# the flip-flops on the leaf nets of the port budgets' reference pins. The other
+# flip-flops take part in the leakage round only.
 command $sessions {write_clock_cells $::env(POWER_DIR)/clock_cells_$::session.txt}
 command $sessions {write_clock_side_drivers $::env(POWER_DIR)/clock_side_$::session.txt}
+command $sessions {write_reference_cells $::env(POWER_DIR)/reference_$::session.txt}
 command full_slow {write_scan_mode_cells $::env(POWER_DIR)/scan_mode_cells.txt}
 command full_slow {write_cells $::env(POWER_DIR)/cells.txt}
 
@@ -115,6 +117,18 @@ foreach name [read_lines $work/scan_mode_cells.txt] {
   if {![dict exists $kept $name]} {
     dict set kept $name scan_mode
   }
+}
+set references 0
+foreach session $sessions {
+  foreach name [read_lines $work/reference_$session.txt] {
+    if {$name ne "" && ![dict exists $kept $name]} {
+      dict set kept $name port_reference
+      incr references
+    }
+  }
+}
+if {!$references} {
+  fail "no cells on the leaf nets of the port budgets' reference pins"
 }
 foreach name [dict keys $kept] {
   dict unset registers $name

@@ -74,6 +74,24 @@ proc write_clock_cells {file} {
   close $out
 }
 
+# cells on the leaf nets of the port budgets' reference pins (at_mean_arrival in the
+# constraints). A swap there moves the reference edge, and with it every port path timed
+# from it, while no cell of those paths changes.
+proc write_reference_cells {file} {
+  set out [open $file w]
+  if {[array exists ::clock_arrival::chosen]} {
+    foreach key [array names ::clock_arrival::chosen] {
+      set pin $::clock_arrival::chosen($key)
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach load [get_pins -quiet -of_objects $net] {
+          puts $out [[sta::sta_to_db_inst [$load instance]] getName]
+        }
+      }
+    }
+  }
+  close $out
+}
+
 # arrival of both edges at every clock pin, latest and earliest
 proc clock_arrivals {} {
   set result {}
