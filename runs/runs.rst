@@ -423,3 +423,17 @@ that check.
      - 0 after the ECO route; sign-off's routing, drc and lvs passed
      - 58,955 placed
      - 8,773 cells and 13,483 macros
+   * - release 1.8 run, ``make signoff`` on a fresh clone and an empty
+       build folder (release_1_8, release_1_8_signoff.txt)
+     - 2cb3af4 to the release database, then 8b97ae5, 92d72f2 and 056c496
+       from the clock mux ECO on
+     - release flow, clock mux ECO with four SLVT stall gates and the SLVT
+       HALF NAND2, power recovery with flip-flops, sign-off:
+       ``SIGNOFF PASS``, 30 passed
+     - +5.01 / +5.25 (sign-off, extracted; SHIFT +19.38)
+     - 0
+     - +1.72 / +1.72 / +2.74 (FULL, HALF, SHIFT)
+     - 0
+     - 0 after the ECO route; sign-off's routing, drc and lvs passed
+     - 59,293 placed
+     - 8,822 cells and 13,483 macros

@@ -8,14 +8,15 @@ partner acknowledges it, and sends one 512-bit word per CK_TX cycle to the PHY.
 It is implemented flat in ASAP7 at 1.0625 GHz with 16 SRAM macros, in three
 modes (FULL, HALF, SHIFT) on one database.
 
-![routed layout](runs/release_1_7_routed.png)
+![routed layout](runs/release_1_8_routed.png)
 
-The picture is the routed layout of release 1.7 (243.81 x 162.54 um), drawn
-from the GDS of the release 1.7 run's recovered database by
+The picture is the routed layout of release 1.8 (243.81 x 162.54 um), drawn
+from the GDS of the release 1.8 run's recovered database by
 `make power-routed-picture`: M2 grey, M3 light blue, M4 green, M5 orange, M6
 red, M7 purple, and the M8 and M9 straps as dark outlines. The eight replay
 SRAMs fill the middle band and the eight queue register files the south
-row. runs/release_1_6_routed.png is the layout of release 1.6,
+row. runs/release_1_7_routed.png is the layout of release 1.7,
+runs/release_1_6_routed.png is the layout of release 1.6,
 runs/release_1_5_routed.png the layout of release 1.5,
 runs/release_1_4_routed.png the layout of release 1.4,
 runs/release_1_2_routed.png the layout of releases 1.2 and 1.3,
@@ -23,36 +24,48 @@ runs/routed.png the release 1.1 layout, runs/clock_mux_eco.png the
 site of the CK_TX mux after the ECO, and runs/placed.png the placed design
 with the flip-flops coloured by unit.
 
-Release 1.7 is signed off, and misses one of the project's own targets. It
-is the release 1.6 layout, whose RTL mends a fault of release 1.5 at its
-ports (run record "NAK bursts at half rate"): at half rate, or while a rate
-switch stops CK_TX, NAKs on consecutive CK_FAB cycles waited one CK_TX cycle
-each, and the ninth was dropped, so the restart of a replay came late or
-never. The NAK queue now holds 32 NAKs and offers up to 8 in one CK_TX
-cycle. The unit benches `nak_burst` and `cdc_nak` fail on the release 1.5
-RTL and pass on it. Three changes after the route close what release 1.6
-missed (runs/release_1_7.rst):
+Release 1.8 is signed off. Its RTL mends a fault of release 1.7 at its
+ports (run record "Replay counts of waiting restarts"): two NAKs of flits
+already sent again, a few CK_FAB cycles apart, restarted a replay once but
+counted twice in `NAK_REPLAYS`, because the second found the first one's
+restart waiting for the end of the flit. An event that finds a restart
+waiting is no longer counted, in `NAK_REPLAYS`, `TIMER_REPLAYS` or the
+replays in a row that `REPLAY_LIMIT` bounds. The unit bench `nak_count`
+fails on the release 1.7 RTL and passes on the mended one. The block was laid out again
+(runs/release_1_8.rst), with three changes after the route:
 
-- Seven stall clock gates behind the latest CK_TX registers take their SLVT
-  twin in place in the clock mux ECO stage. CK_TX insertion at SS is now
-  343.1 ps in FULL and 345.9 ps in HALF (354.1 and 356.8 ps in release
-  1.6), and skew 58.3 ps.
-- Equivalence compares the layout with the netlist that it was built from,
-  and proves every register. A synthesis of the patched RTL had mapped the
-  CRC-64 and FEC XOR trees otherwise and left 166 of them undecided.
-- The power recovery takes back half a batch, not all of it, on a violation
-  that none of the batch's swaps touches.
+- The power recovery swaps flip-flops too, and holds every clock arrival
+  within 1 ps of the ECO database. The flip-flops on the leaf nets of the
+  port budgets' reference pins keep their flavour. The standard cells'
+  leakage at SS is 45.2% below the ECO database's (29.5% in release 1.7).
+- The stall gate study was run again on this layout, and four stall gates
+  take their SLVT twin in the clock mux ECO stage.
+- The HALF NAND2 of the clock mux ECO takes its SLVT flavour, which brought
+  CK_TX insertion at SS in HALF from 350.1 to 343.1 ps on the ECO database.
 
-`make signoff` at 129ffa8 ran in the clone and build folder of the release
-1.6 run, fast-forwarded: the release flow's stamps matched, so it started
-again at the ECO stage. Its sign-off step read `SIGNOFF PASS link_tx-power:
-30 passed; not applicable: antenna, rebuilt, levels, faults`
-(runs/release_1_7_signoff.txt), with worst setup +5.00 ps and worst hold +3.98 ps over
-every mode and corner. Of its own steps, the power comparison fails: the
-standard cells' leakage at SS is 29.5% below the ECO database's, against
-30% (signoff/pending). The ECO database's output setup, -2.77 ps at
-`tx_data[179]`, stays in signoff/pending too; the power recovery's setup
-round mends it.
+`make signoff` ran in a fresh clone on an empty build folder. `make gds`
+built the release database at 2cb3af4, and the clone was fast-forwarded to
+the commits that name this layout's stall gates and mend the ECO and the
+recovery, up to 056c496. The release flow's stamps matched, so the later
+runs started at the ECO stage. Its sign-off step read `SIGNOFF PASS
+link_tx-power: 30 passed; not applicable: antenna, rebuilt, levels, faults`
+(runs/release_1_8_signoff.txt), with worst setup +5.01 ps and worst hold
++1.72 ps over every mode and corner, and every own step passed
+(`signoff: 25 passed, 0 failed`). The CK_TX low phase in FULL now meets
+470 ps at the mux output and stays short at the register clock pins
+(signoff/pending).
+
+Release 1.7 (129ffa8) is the release 1.6 layout, whose RTL mends a fault of
+release 1.5 at its ports (run record "NAK bursts at half rate"): at half
+rate, or while a rate switch stops CK_TX, NAKs on consecutive CK_FAB cycles
+waited one CK_TX cycle each, and the ninth was dropped. The NAK queue now
+holds 32 NAKs and offers up to 8 in one CK_TX cycle. Seven stall clock
+gates took their SLVT twin in its clock mux ECO stage, and equivalence
+compares the layout with the netlist that it was built from. Its sign-off
+step read `SIGNOFF PASS link_tx-power: 30 passed`, with CK_TX insertion at
+SS of 343.1 ps in FULL and 345.9 ps in HALF, and its power comparison
+failed with a leakage saving at SS of 29.5% against 30%
+(runs/release_1_7.rst, runs/release_1_7_signoff.txt).
 
 Release 1.6 (75fbf22) laid the mended RTL out and is not signed off: CK_TX
 insertion at SS reached 354.1 ps in FULL and 356.8 ps in HALF, the
@@ -135,6 +148,11 @@ How the design got there:
   tree moved toward their loads (runs/release_1_5.rst), and is signed off.
 - Release 1.6 mends the NAK queue (runs/nak_burst.rst) and lays it out
   again (runs/release_1_6.rst). It is not signed off.
+- Release 1.7 closes release 1.6's misses after the route on the same
+  layout (runs/release_1_7.rst), and is signed off.
+- Release 1.8 mends the replay counts (runs/nak_count.rst), lays the block
+  out again and swaps flip-flops in the power recovery
+  (runs/release_1_8.rst), and is signed off.
 
 ## RTL freeze
 
@@ -142,9 +160,10 @@ The RTL was frozen at commit f34d972 (its last RTL change is ab75dbb), and
 releases 1.0 to 1.3 are built from it. Release 1.4 changes it at commits
 4c19458 and 3ee4310, for the failing unit benches of the run record
 "Replay, NAK and reset faults", and release 1.6 at commits 43657b5 and
-c6cfc9e, for those of the run record "NAK bursts at half rate". The
-outline stays the frozen one, and the release 1.6 netlist fills 53.2% of
-its core. The
+c6cfc9e, for those of the run record "NAK bursts at half rate", and
+release 1.8 at commit 2cb3af4, for the unit bench of the run record
+"Replay counts of waiting restarts". The outline stays the frozen one, and
+the release 1.6 netlist fills 53.2% of its core. The
 second pass met every functional, logic and timing check on it but one
 SHIFT hold path, which is a matter of layout. At the first synthesis of the
 frozen RTL the netlist has 47,971 standard cells with 6,699.3 um2 of cell
@@ -250,6 +269,30 @@ Rows not listed here are as release 1.6's.
 | Coverage of lines and branches | 90% | 99.59% of lines, 97.78% of branches | yes |
 | Payload throughput, full and half rate | 476 and 238 Gb/s | 476.09 and 238.04 Gb/s | yes |
 
+## Release 1.8 targets
+
+Release 1.8's figures come from the `make signoff` of 056c496 on its
+recovered database (runs/release_1_8.rst, runs/release_1_8_signoff.txt).
+
+| Target | Required | Release 1.8 | Met |
+|---|---|---|---|
+| Setup at SS, routed | met | +5.01 ps FULL, +5.25 ps HALF, +19.38 ps SHIFT | yes |
+| Hold at FF, routed | met | +1.72 ps FULL and HALF (`scan_in[4]` into a scan input), +2.74 ps SHIFT | yes |
+| Port register skew, CK_TX | 47.1 ps or less | 28.0 ps at SS, 22.3 ps at TT, 19.1 ps at FF | yes |
+| CK_TX insertion delay at SS, mux included | 350 ps or less | 340.5 ps FULL, 343.0 ps HALF (`make power-clocks`) | yes |
+| CK_FAB insertion delay at SS | 350 ps or less | 251.0 ps | yes |
+| Skew per domain at SS, SRAM pins included | 80 ps or less | CK_TX 52.4 ps, CK_FAB 60.0 ps (67.8 ps at FF) | yes |
+| Clock-pin slew | 60 ps or less | 55.5 ps at TT | yes |
+| Slew, every pin | 320 ps or less | 318.9 ps at SS, 286.6 ps at FF | yes |
+| Standard-cell leakage at SS | 30% below the ECO database on the same build | 0.4853 mW against 0.8862 mW, 45.2% below (TT 45.7%, FF 43.8%) | yes |
+| Power at TT under the workload | below the ECO database on the same build | 171.56 mW against 172.39 mW | yes |
+| Static IR drop per rail | 2.5% or less | 2.09% VDD, 2.15% VSS (15.1 mV) | yes |
+| SLVT share of cells | 32% or less | 3.2% of 59,293 cells | yes |
+| Equivalence of the routed netlist | proved | every port, output, register, clock, reset and macro input | yes |
+| Coverage of lines and branches | 90% | 99.59% of lines, 97.78% of branches | yes |
+| Payload throughput, full and half rate | 476 and 238 Gb/s | 476.09 and 238.04 Gb/s | yes |
+| NAK to first replayed word | 10 CK_TX cycles plus the flit in progress | bench `nak_latency` (sign-off step) and unit bench `nak_burst` (`make unit`) pass | yes |
+
 In release 1.3 the worst setup endpoint at SS in FULL is a CRC register
 (+5.05 ps), where the leakage round stopped at its +5 ps floor. In release
 1.2 it was the `tx_data[178]` output budget (+4.6 ps), which lost about
@@ -293,6 +336,7 @@ the patch in eco/ applied.
 | 1.5 | 3235f18 | 3ee4310 + eco/ patch | runs/release_1_5.rst |
 | 1.6, not signed off | 75fbf22 | c6cfc9e + eco/ patch | runs/release_1_6.rst |
 | 1.7 | 129ffa8 | c6cfc9e + eco/ patch | runs/release_1_7.rst |
+| 1.8 | 056c496 | 2cb3af4 + eco/ patch | runs/release_1_8.rst |
 
 ## Release 1.3
 
@@ -462,8 +506,8 @@ The flow needs the machine's installed tools: Yosys with read_slang,
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator, Icarus Verilog,
 Python 3 with pytest, KLayout's Python module (`PYTHON_EXE`) for the picture,
 and the `signoff` command, which is the project's sign-off. Only
-`SIGNOFF PASS` from `signoff run signoff/link_tx_power.toml` (releases
-1.3 to 1.5), `signoff run signoff/link_tx_eco.toml` (release 1.2) or `signoff run
+`SIGNOFF PASS` from `signoff run signoff/link_tx_power.toml` (release
+1.3 on), `signoff run signoff/link_tx_eco.toml` (release 1.2) or `signoff run
 signoff/link_tx.toml` (release 1.1) counts as signed off.
 `make model` installs rumur from Debian's packages.
 
@@ -491,7 +535,7 @@ signoff/link_tx.toml` (release 1.1) counts as signed off.
 | `make scan-shift four-state slvt-share` | own checks: a shift through every scan chain of the placed netlist, a four-state simulation of each reset, the SLVT share |
 | `make picture` | the placement picture above, from the placed database |
 | `make model` | the Murphi protocol models (outside CI, about three minutes) |
-| `bash tests/unit/rules_run.sh` | the unit benches of the replay range, the NAK crossing and the reset rules, with a wrong checker input each (`make unit` runs them too; `RTL=` names another copy of rtl/) |
+| `bash tests/unit/rules_run.sh` | the unit benches of the replay range, the NAK crossing, the reset rules, the NAK bursts and the NAK count, with a wrong checker input each (`make unit` runs them too; `RTL=` names another copy of rtl/) |
 | `sh tests/unit/run_one_vc.sh 5 8 9 12 16` | one VC alone at each `NUM_VC` in the whole-top and pipeline unit benches, for runs/one_vc_throughput.rst |
 
 A stage is redone only when the content of its inputs changes. The
@@ -527,11 +571,10 @@ Found by the project's own runs, probes and review, and not yet mended:
 - Release 1.3 is signed off on one build, the release 1.2 run's, and its
   RTL has the four faults that release 1.4 mends. No fresh-clone `make
   signoff` of one commit has run for release 1.3.
-- The clock network and the registers keep their flavours, so 84% of the
-  remaining standard-cell leakage at SS (0.284 mW in the clock tree's SLVT
-  cells, 0.192 mW in the LVT registers) is out of the stage's reach. A swap
-  there would move clock edges that no rule takes back (Design review, rows
-  P-1 and P-2).
+- The clock network keeps its flavours in the power recovery, since a swap
+  there moves clock edges that no rule takes back (Design review, row P-2).
+  Its SLVT cells hold 0.3028 mW of the recovered 0.4853 mW of standard-cell
+  leakage at SS in release 1.8.
 - The leakage round left setup at SS at +5.05 ps in FULL and +6.11 ps in
   HALF, its floor of +5 ps, against +4.6 and +8.4 ps in release 1.2, and
   the worst slew rose from 307.8 to 312.2 ps at SS and from 313.7 to
@@ -587,24 +630,31 @@ Found by the project's own runs, probes and review, and not yet mended:
   unit bench `nak_burst` fails on each, applied by hand to a copy of the RTL
   (runs/release_1_6.rst, Mutants), but it is not one of the sign-off
   command's benches.
-- Release 1.7 misses the leakage saving at SS (29.5% against 30%). The
-  clock tree's SLVT buffers (0.3005 mW) and the LVT flip-flops (0.2068 mW)
-  hold over four fifths of the recovered standard-cell leakage, and the
-  power recovery leaves both as they are, since a swap there moves clock
-  arrivals. Further leakage passes at margins of 3 and 2 ps and a second
-  sweep, tried once on this build, kept 25 more swaps and were not adopted.
-  Its ECO database misses one output budget by 2.77 ps before the power
-  recovery (signoff/pending).
-- The seven stall gates in `ECO_GATE_SWAPS` are named for the release 1.6
-  placement and tree. A new layout needs the stall gate study again, and
-  the stage stops on a name that is not a clock gate.
+- The four stall gates in `ECO_GATE_SWAPS` are named for the release 1.8
+  placement and tree, and the second root buffer of `clk_tx` in the ECO's
+  `frozen` exceptions (`delaybuf_17_CK_TXF`) too. A new layout needs the
+  stall gate study again, and the stage stops on a name that is not a clock
+  gate. `make eco-gate-study` reads the patched constraints, so it serves
+  the ECO database; on the release database the study ran through the
+  flow's `run` target with the release constraints (runs/release_1_8.rst).
+- Hold at FF is +1.72 ps in FULL and HALF, at the scan input of
+  `u_fab_ingress.wr_addr[2]` from `scan_in[4]`, whose budget counts from
+  the register that `at_mean_arrival` picks. The power recovery held it to
+  the ECO database's +1.81 ps in its own timing. Sign-off picks the
+  reference register again on the recovered database, and why its figure
+  is 0.09 ps lower was not traced.
+- The worst slew at SS is 318.9 ps against the 320 ps limit.
 - The project's clock table and the stall gate study read a worst hold of
   -4.4 ps at FF at `u_status_in.word[38]` (CK_FAB), where sign-off reads
-  +5.22 ps on the same database. The cause was not traced; the study's
-  hold figures were only compared with each other.
-- On the ECO database the seven SLVT gates clock their registers about
-  11 ps earlier, and SHIFT hold at FF came to +0.29 ps at a replay SRAM's
-  write data (release 1.6: +3.64 ps). The recovered database reads +3.98 ps.
+  +5.22 ps on the same database (release 1.6). The cause was not traced;
+  the study's hold figures were only compared with each other. On the
+  release 1.8 build's release database the study read a worst hold of
+  -15.54 ps at FF, which no sign-off run was held against, since sign-off
+  judges the ECO and recovered databases.
+- No bench drives a timer expiry, or a `REPLAY_LIMIT` count, that finds a
+  restart waiting. The change that stops `NAK_REPLAYS` from counting such a
+  NAK covers both, and only the NAK case is tested (unit bench
+  `nak_count`).
 - `CREDIT_ERRORS` counts one VC's returns that cross to CK_TX in one
   mailbox transfer as one event, as the Interface specification states.
   The bench's lower bound merges returns greedily and is not proved to be
