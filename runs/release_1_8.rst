@@ -197,7 +197,11 @@ the mux output are 470.22 ps high and 470.96 ps low at SS and 470.34 and
 460.93 ps, which stays in signoff/pending.
 
 The routed picture runs/release_1_8_routed.png was drawn from this run's
-recovered GDS by ``make power-routed-picture``.
+recovered GDS by ``make power-routed-picture``. ``signoff run
+signoff/link_tx_power.toml --record`` then ran on the same database and
+read ``SIGNOFF PASS link_tx-power: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record``, and wrote the configuration's rows of
+runs/signoff.csv.
 
 Not run
 -------

@@ -33,17 +33,17 @@ link_tx-eco,timed_endpoints,52780
 link_tx-eco,wire_length_um,486395
 link_tx-power,bench_payload_full_gbps,476.09
 link_tx-power,bench_payload_half_gbps,238.04
-link_tx-power,cell_area_um2,8773
+link_tx-power,cell_area_um2,8821.75
 link_tx-power,core_area_um2,38755.8
 link_tx-power,die_area_um2,39628.9
 link_tx-power,excepted_endpoints,10065
 link_tx-power,exceptions,33
-link_tx-power,hold_slack_ns,0.005222
+link_tx-power,hold_slack_ns,0.001719
 link_tx-power,max_delays_ns,1.941
 link_tx-power,multicycles,0
 link_tx-power,period_ns,0.941176
-link_tx-power,power_mw,172.36
-link_tx-power,setup_slack_ns,0.005009
-link_tx-power,synth_cells,50971
+link_tx-power,power_mw,171.558
+link_tx-power,setup_slack_ns,0.00501
+link_tx-power,synth_cells,51795
 link_tx-power,timed_endpoints,56676
-link_tx-power,wire_length_um,518052
+link_tx-power,wire_length_um,528070
